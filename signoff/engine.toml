@@ -1,0 +1,31 @@
+include = "signoff/engine.limits.toml"
+design = "designs/engine.json"
+
+[files]
+synth = "build/engine/out/synth.v"
+odb = "build/engine/out/final.odb"
+gds = "build/engine/out/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/engine_bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
