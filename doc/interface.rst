@@ -158,8 +158,8 @@ offset  name             access  reset  fields
 0x08    ``STATUS``       RO      ---    [0] input open, [1] BIST busy,
                                         [2] BIST done, [3] BIST fail,
                                         [4] idle (no burst held)
-0x0C    ``SETTINGS``     RW      see    [3:0] ``LMS_STEP``, [11:8]
-                                 fields ``LLR_SCALE``
+0x0C    ``SETTINGS``     RW      0x503  [3:0] ``LMS_STEP``, [11:8]
+                                        ``LLR_SCALE``
 0x10    ``DROPPED``      RO      0      [15:0] bursts dropped, saturating
 0x14    ``ACCEPTED``     RO      0      [31:0] well-formed bursts accepted,
                                         wrapping
@@ -170,6 +170,10 @@ offset  name             access  reset  fields
 0x2C    ``TSC3``         RW      0      carriers 24 to 31
 0x30    ``TSC4``         RW      0      carriers 32 to 39
 ======  ===============  ======  =====  =======================================
+
+A dropped burst counts in ``DROPPED`` and not in ``ACCEPTED``. The reset
+values of ``SETTINGS`` (an LMS step of 2^-3 and an LLR scale of 5) are the
+defaults derived in the equalizer arithmetic section.
 
 Carrier ``c``'s training sequence code is bits ``4*(c mod 8) + 2`` down to
 ``4*(c mod 8)`` of ``TSC(c div 8)``. The other bits of the ``TSC`` registers
