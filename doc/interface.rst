@@ -307,7 +307,8 @@ one free half, and a beat past the end of the half is not written.
 ``sample_tag`` is held for the whole burst and taken with ``sample_last``.
 After ``sample_last`` the burst waits for equalization, and bursts are
 equalized in the order in which they completed. ``sample_abort`` frees the
-half being loaded at once and returns its credit. A half is freed, with a
+half being loaded at once and returns its credit with a ``sample_credit``
+pulse. A half is freed, with a
 ``sample_credit`` pulse, when its burst's last pass has ended. There is no
 backpressure on the sample bus.
 
@@ -342,7 +343,7 @@ No two-port SRAM sees a read and a write of the same address in one cycle.
 The sample buffer is written only in a free half and read only in a half that
 holds a complete burst. The staging buffer is a FIFO of whole bursts, read
 only below the address of the last word written in an earlier cycle. The
-reorder buffer is written in a region that belongs to a burst which is not at
-the head, and read only in the head burst's region for words written in
-earlier cycles. The single-port LLR buffer takes one access per cycle, and the
+reorder buffer holds one first-in first-out region of 64 words per engine,
+and a region is read only at words written in earlier cycles, because its
+read pointer never passes its write pointer. The single-port LLR buffer takes one access per cycle, and the
 engine issues at most one.

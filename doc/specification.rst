@@ -105,9 +105,11 @@ admit a burst.
 Each engine returns LLR words on its own bus, through a register stage beside
 it in the east strip, to the collector. A burst enters the collector's order
 only when its ``tlast`` arrives on time. The collector writes LLR words into
-the reorder buffer and sends bursts in arrival order. Words of the burst at
-the head bypass the buffer when the output can take them, and room for the
-head burst is always kept. The output port registers drive ``m_axis``, where
+the reorder buffer, in a region of its own for each engine, and sends bursts
+in arrival order. Words of the burst at the head bypass the buffer when the
+output can take them, and an engine whose region is full is stopped by its
+``llr_ready``. The head engine is never stopped for long, because its region
+drains into the output, so the order cannot deadlock. The output port registers drive ``m_axis``, where
 a burst leaves as 70 beats.
 
 Inside the engine, a burst is processed in this order:
@@ -172,8 +174,8 @@ memory           macro                                 level   use
 sample buffer    ``RM_IHPSG13_2P_512x32_c2_bm_bist``   engine  two bursts
 LLR buffer       ``RM_IHPSG13_1P_256x32_c2_bm_bist``   engine  LLRs of one half
 staging buffer   ``RM_IHPSG13_2P_512x32_c2_bm_bist``   top     three bursts
-reorder buffer   ``RM_IHPSG13_2P_256x32_c2_bm_bist``   top     three bursts of 70
-                                                               words and the head
+reorder buffer   ``RM_IHPSG13_2P_256x32_c2_bm_bist``   top     a 64-word region
+                                                               per engine
 ===============  ====================================  ======  ====================
 
 Every macro sits behind a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1 and
