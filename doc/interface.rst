@@ -11,15 +11,15 @@ arithmetic section of the specification.
 Clocks and resets
 -----------------
 
-===============  =====  ====  ================================================
-port             dir    edge  description
-===============  =====  ====  ================================================
-``clk``          in     W     core clock, 117 MHz
-``rst_n``        in     W     core reset, active low, asserted asynchronously
-``axil_clk_out`` out    N     ``clk`` divided by two, clocks the AXI4-Lite master
-``tck``          in     N     JTAG clock, up to 20 MHz, asynchronous to ``clk``
-``trst_n``       in     N     TAP reset, active low, asserted asynchronously
-===============  =====  ====  ================================================
+================  =====  ====  ================================================
+port              dir    edge  description
+================  =====  ====  ================================================
+``clk``           in     W     core clock, 117 MHz
+``rst_n``         in     W     core reset, active low, asserted asynchronously
+``axil_clk_out``  out    N     ``clk`` divided by two, clocks the AXI4-Lite master
+``tck``           in     N     JTAG clock, up to 20 MHz, asynchronous to ``clk``
+``trst_n``        in     N     TAP reset, active low, asserted asynchronously
+================  =====  ====  ================================================
 
 ``rst_n`` resets everything but the TAP: the engines, the dispatcher, the
 collector, the register file and the BIST controller. It must be held low for

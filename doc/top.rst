@@ -28,7 +28,6 @@ instance                        module                  clock         function
 ``u_tap``                       ``jtag_tap``            ``tck``       IEEE 1149.1 TAP
 ``u_clock_divider``             ``clock_divider``       ``clk``       ``axil_clk`` and ``axil_clk_out``
 ``u_core_reset``                ``reset_synchronizer``  ``clk``       core reset of the top's own logic
-``u_engine_reset0`` to ``3``    ``reset_synchronizer``  ``clk``       reset of each engine, placed beside it
 ``u_axil_reset``                ``reset_synchronizer``  ``axil_clk``  reset of the register file
 ``u_tap_reset``                 ``reset_synchronizer``  ``tck``       reset of the TAP
 ==============================  ======================  ============  ==========================================
@@ -301,8 +300,7 @@ are held stable and qualified by one.
 ===============================  =========  =========  ================  ======================================
 signal                           from       to         scheme            first stage
 ===============================  =========  =========  ================  ======================================
-``rst_n``                        port       ``clk``    reset             ``u_core_reset.stage_q[0]``,
-                                                                         ``u_engine_reset0.stage_q[0]`` to 3
+``rst_n``                        port       ``clk``    reset             ``u_core_reset.stage_q[0]``
 ``rst_n``                        port       axil       reset             ``u_axil_reset.stage_q[0]``
 ``trst_n``                       port       ``tck``    reset             ``u_tap_reset.stage_q[0]``
 ``rst_n`` (divider clear)        port       ``clk``    synchronizer      ``u_clock_divider.u_clear_sync``

@@ -51,7 +51,6 @@ module marlstone (
   logic core_rst_n;
   logic axil_rst_n;
   logic tap_rst_n;
-  logic [3:0] engine_rst_n;
 
   // settings
   logic             enable;
@@ -152,34 +151,6 @@ module marlstone (
     .rst_n_out (tap_rst_n)
   );
 
-  reset_synchronizer u_engine_reset0 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (engine_rst_n[0])
-  );
-
-  reset_synchronizer u_engine_reset1 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (engine_rst_n[1])
-  );
-
-  reset_synchronizer u_engine_reset2 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (engine_rst_n[2])
-  );
-
-  reset_synchronizer u_engine_reset3 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (engine_rst_n[3])
-  );
-
   // registers
   register_file u_register_file (
     .clk            (axil_clk),
@@ -278,7 +249,7 @@ module marlstone (
 
   engine u_engine0 (
     .clk           (clk),
-    .rst_n         (engine_rst_n[0]),
+    .rst_n         (core_rst_n),
     .sample_valid  (sample_valid[0]),
     .sample_data   (sample_data[0]),
     .sample_last   (sample_last[0]),
@@ -351,7 +322,7 @@ module marlstone (
 
   engine u_engine1 (
     .clk           (clk),
-    .rst_n         (engine_rst_n[1]),
+    .rst_n         (core_rst_n),
     .sample_valid  (sample_valid[1]),
     .sample_data   (sample_data[1]),
     .sample_last   (sample_last[1]),
@@ -424,7 +395,7 @@ module marlstone (
 
   engine u_engine2 (
     .clk           (clk),
-    .rst_n         (engine_rst_n[2]),
+    .rst_n         (core_rst_n),
     .sample_valid  (sample_valid[2]),
     .sample_data   (sample_data[2]),
     .sample_last   (sample_last[2]),
@@ -497,7 +468,7 @@ module marlstone (
 
   engine u_engine3 (
     .clk           (clk),
-    .rst_n         (engine_rst_n[3]),
+    .rst_n         (core_rst_n),
     .sample_valid  (sample_valid[3]),
     .sample_data   (sample_data[3]),
     .sample_last   (sample_last[3]),
