@@ -6,6 +6,15 @@ synth = "build/engine/out/synth.v"
 odb = "build/engine/out/final.odb"
 gds = "build/engine/out/final.gds"
 
+# Both sides of every engine port are registered, and the top's register stage
+# beside the engine takes 60% of the period, so the partition keeps 40%
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[mode]]
 name = "func"
 sdc = ["constraints/engine_func.sdc"]

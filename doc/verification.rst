@@ -1,0 +1,216 @@
+Verification
+============
+
+Marlstone-EQ is verified by one self-checking testbench, ``marlstone_tb``,
+which drives the top level ``marlstone`` as ``dut`` through its ports alone.
+The testbench was written from the Interface specification, and its expected
+LLR beats are the reference model's output for each input case (see the Test
+cases description beside the cases). The engine partition is tested where it
+stands, as ``dut.u_engine0`` to ``dut.u_engine3``, by the same runs.
+
+Testbench
+---------
+
+===================  ========================================================
+file                 contents
+===================  ========================================================
+``bench_pkg.sv``     register map, case loader, scoreboard queues, messages
+``axil_master.sv``   AXI4-Lite master on ``axil_clk_out``, transfer rules
+``jtag_master.sv``   TAP driver, controller state, ``tdo`` collection
+``stream_source.sv`` ``s_axis`` source, idle cycles, input open and closed
+``stream_sink.sv``   ``m_axis`` sink, ``tready`` patterns, model comparison
+``marlstone_tb.sv``  clocks, resets, reset and clock monitors, the runs
+===================  ========================================================
+
+The testbench drives every input 0.2 ns after a rising edge and samples
+every output 0.2 ns before the next. Sampling on the edge itself is not safe,
+because ``axil_clk_out`` and the block's internal clocks pass through cells,
+and a process woken by the edge can see values that the edge has already
+changed.
+
+A burst that the testbench sends is entered in the scoreboard when its last
+beat is taken, provided that it is well-formed by the rules of the Sample
+input section. Every ``m_axis`` beat is compared with the model's word for the
+oldest burst entered (``tdata``, ``tuser`` and ``tlast``), and a burst with
+any wrong word is reported with its first wrong word. The time of the last
+beat in and the last beat out gives each burst's latency.
+
+These checks are active in every run:
+
+* No ``m_axis`` beat is changed or withdrawn before it is taken, and no beat
+  arrives without a burst pending.
+* The AXI4-Lite transfer rules of the register file hold. A write is taken
+  with address and data together and within two cycles of both being valid,
+  a read is taken whenever ``s_axil_rvalid`` is 0, each answer comes in the
+  next cycle and is held until taken, and nothing is taken while an answer
+  is pending.
+* ``s_axis_tready``, ``m_axis_tvalid`` and every AXI4-Lite ready and valid
+  output are 0 while ``rst_n`` is low and for the first three ``clk`` edges
+  after its release.
+* Every high phase of ``axil_clk_out`` lasts one ``clk`` period, every low
+  phase too unless a reset stopped it, it is low when ``rst_n`` is released,
+  and it rises the same number of half periods after every release.
+* ``tdo`` is 0 outside Shift-IR and Shift-DR, with the launch on the rising
+  edge taken into account.
+* A watchdog ends a run that exceeds its cycle limit with BENCH FAIL.
+
+A run prints its progress with the ``clk`` cycle count, and its last line is
+BENCH PASS or BENCH FAIL. It stops after ten errors.
+
+Runs
+----
+
+The run is chosen with ``+test=NAME``, and ``+seed=N`` sets the random
+choices of the runs that make any. ``+period_ns`` sets the ``clk`` period,
+8.547 ns by default. ``tck`` runs at 50 ns, at a random phase to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 14 16
+
+   * - run
+     - what it checks
+     - covers
+     - figure
+   * - ``workload``
+     - The 24 bursts of the ``workload`` case at their own spacing (a burst
+       every 1,687.5 cycles on average) with ``m_axis_tready`` at 1. Every
+       beat matches the model, no input beat waits longer than one burst
+       interval, and ``ACCEPTED``, ``DROPPED`` and ``STATUS`` read right at
+       the end. This run also gives the activity for power.
+     - R8
+     - ``carriers``, 67,500 divided by the cycles between the first and the
+       last burst's last beat out, over 23 bursts
+   * - ``latency``
+     - One burst with every engine free. Its latency must not exceed 7,000
+       cycles.
+     - R3, R17
+     - ``latency_cycles``, from the last sample beat taken to the last LLR
+       beat taken
+   * - ``one_busy``
+     - One burst, three more after 2,000 cycles while its engine is busy, and
+       a fifth once that engine is free. Order, values, and every latency
+       within 7,000 cycles.
+     - R3
+     -
+   * - ``malformed``
+     - The ``malformed`` case (early, late and missing ``tlast``, one-beat
+       bursts, carrier 45) at its own spacing, so that bursts are cut through
+       to free engines, then again behind eight good bursts, so that they
+       pass through the staging buffer. Good bursts match the model, and
+       ``DROPPED`` and ``ACCEPTED`` are checked after each pass.
+     - R4
+     -
+   * - ``bist``
+     - Register start with the block idle, a second start while busy (it
+       must not lengthen the march), a register start in the middle of an
+       input burst and a TAP start in mid-traffic. The burst under way
+       finishes, no beat is taken until the march is seen to end, every
+       burst held at the start leaves first, and traffic resumes with correct
+       LLRs. Then ``rst_n`` alone and ``trst_n`` alone after a TAP start, with
+       the request low and left high, a TAP request raised during core reset
+       (refused, not acknowledged, and not started after the release), and a
+       start after the refusal with ``trst_n`` pulsed during the march.
+       ``STATUS``, ``BIST_RESULT`` and the BIST register show a pass.
+     - R7, R16, S1, S3
+     -
+   * - ``cfgchange``
+     - ``SETTINGS`` is changed from A to B when the first LLR beat of burst 1
+       leaves, while that burst is still being equalized. Bursts 0 and 1 must
+       match setting A and bursts 2 and 3 setting B.
+     - R10
+     -
+   * - ``resets``
+     - ``rst_n`` alone in random traffic with random ``m_axis_tready``,
+       ``trst_n`` alone during an IDCODE scan while bursts flow, both together
+       from a random state, and ``rst_n`` swept over ten ``clk`` cycles of a
+       ``CONTROL`` write and eight of an ``ACCEPTED`` read. Each reset has its
+       minimum length (8 ``clk`` periods, one ``tck`` period). After each
+       release a burst is offered in the first cycle and a register read in
+       the first ``axil_clk_out`` cycle. The reset values must read back, no
+       beat may be taken before ``ENABLE`` is written, the burst must then
+       match the model, and IDCODE must read back in the first ``tck`` cycle
+       after ``trst_n``.
+     - R5, R11, S4
+     -
+   * - ``backpressure``
+     - ``m_axis_tready`` held at 0 while 16 bursts are offered back to back,
+       until the input has stopped for 8,000 cycles, which must not happen
+       before 11 bursts are taken. Then random ``m_axis_tready`` with stalls
+       of up to 3,000 cycles until every burst has left. Last, ``ENABLE`` is
+       cleared in the middle of a burst, which must finish, and the input
+       must stay closed until ``ENABLE`` is set again.
+     - S5
+     -
+   * - ``regs_tap``
+     - Reset value, read-only behaviour and writable bits of every register,
+       SLVERR on unmapped addresses, byte strobes, address bits [1:0]
+       ignored, address before data and data before address, a read and a
+       write of one register taken in the same cycle (the read returns the
+       old value), and a write that completes behind a held B answer while a
+       second write and then a second read wait. IDCODE after ``trst_n`` and after
+       five ``tms`` cycles, IR capture 0001, BYPASS for its own and five
+       unused codes, and the idle BIST register.
+     - R5, R6
+     -
+   * - ``channels``
+     - The eight ``profiles`` bursts four times, each time one burst later in
+       the stream, with a ``rail`` burst between the rounds and the rest of
+       ``rail`` at the end, all at the cases' own spacing. Every profile is
+       equalized by every engine.
+     - R1, R2, R9, S2
+     -
+
+Running the testbench
+---------------------
+
+The sign-off tool builds the testbench with Verilator and runs every entry of
+``bench.plusargs`` in ``design.json`` from the repository root::
+
+    signoff run signoff/marlstone.toml --only design,bench
+    signoff run signoff/engine.toml --only design,bench
+
+The second command judges the engine partition through the same runs. The
+logs of each run are written to ``build/signoff/NAME/bench/``, and the
+``.cmd`` file beside each log repeats that run. To run a single test by hand,
+start the built program from the repository root, for example
+``build/signoff/marlstone/bench/obj/bench +test=bist +seed=3``.
+
+The ``resets`` and ``backpressure`` runs are listed twice, with seeds 1 and
+2. Keep the whole list under 40 seconds, because gate-level simulation and
+mutation testing repeat it many times.
+
+Results
+-------
+
+Measured on the RTL with one thread per run.
+
+==========================  ======  =======  ====================
+run                         time    result   figure
+==========================  ======  =======  ====================
+``workload``
+``latency``
+``one_busy``
+``malformed``
+``bist``
+``cfgchange``
+``resets +seed=1``
+``resets +seed=2``
+``backpressure +seed=1``
+``backpressure +seed=2``
+``regs_tap``
+``channels``
+total
+==========================  ======  =======  ====================
+
+Not tested
+----------
+
+* ``DROPPED`` saturating at 65,535 and ``ACCEPTED`` wrapping, which need more
+  bursts than a run can afford.
+* Scan (``test_mode`` and ``scan_enable`` are held at 0), which the scan
+  shift simulation covers on the netlists.
+* A BIST that finds a fault, because the memory models cannot be made to
+  fail from the ports.
+* ``tck`` faster or slower than 50 ns, and ``clk`` periods other than the one
+  given by ``+period_ns``.

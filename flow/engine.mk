@@ -1,0 +1,132 @@
+# Engine partition flow
+
+# Each stage keeps a key, the hash of its inputs' contents and of the stage before it.
+# A key file is rewritten only when the hash changes, so a fresh checkout or a touched
+# file with the same content redoes nothing.
+
+ENGINE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ENGINE_BUILD ?= $(ENGINE_ROOT)/build/engine
+ENGINE_OUT = $(ENGINE_BUILD)/out
+ENGINE_KEYS = $(ENGINE_BUILD)/keys
+ENGINE_RESULTS = $(ENGINE_BUILD)/results/ihp-sg13g2/engine/base
+ENGINE_CORES ?= 4
+ENGINE_PYTHON ?= python3
+
+ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ENGINE_ROOT)/flow/engine/config.mk WORK_HOME=$(ENGINE_BUILD) NUM_CORES=$(ENGINE_CORES)
+
+ENGINE_SRAM_LEFS = $(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+
+ENGINE_SYNTH_INPUTS = $(sort $(wildcard $(ENGINE_ROOT)/rtl/common/*.sv $(ENGINE_ROOT)/rtl/engine/*.sv)) \
+  $(ENGINE_ROOT)/constraints/engine.sdc $(ENGINE_ROOT)/flow/engine/config.mk
+ENGINE_PLAN_INPUTS = $(ENGINE_ROOT)/scripts/floorplan.py $(ENGINE_ROOT)/flow/engine/floorplan.toml
+ENGINE_FLOORPLAN_INPUTS = $(ENGINE_ROOT)/flow/engine/pdn.tcl \
+  $(addprefix $(ENGINE_ROOT)/flow/common/,scan_common.tcl scan_replace.tcl make_tracks.tcl fastroute.tcl)
+ENGINE_PLACE_INPUTS = $(ENGINE_ROOT)/flow/common/scan_stitch.tcl
+
+.PHONY: engine-always engine-synth engine-floorplan engine-place engine-check engine-check-test engine-timing \
+  engine-image engine-early engine-clean
+
+engine-synth: $(ENGINE_OUT)/synth.v
+engine-floorplan: $(ENGINE_OUT)/floorplan.odb
+engine-place: $(ENGINE_OUT)/placed.odb
+
+# Write a stage's key from its inputs, keeping the old file when nothing changed
+define engine_key
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "engine: $(notdir $(basename $@)) inputs changed"; fi
+endef
+
+$(ENGINE_KEYS)/synth.key: engine-always
+	$(call engine_key,$(ENGINE_SYNTH_INPUTS))
+
+$(ENGINE_KEYS)/plan.key: $(ENGINE_KEYS)/synth.key engine-always
+	$(call engine_key,$< $(ENGINE_PLAN_INPUTS))
+
+$(ENGINE_KEYS)/floorplan.key: $(ENGINE_KEYS)/plan.key engine-always
+	$(call engine_key,$< $(ENGINE_FLOORPLAN_INPUTS))
+
+$(ENGINE_KEYS)/place.key: $(ENGINE_KEYS)/floorplan.key engine-always
+	$(call engine_key,$< $(ENGINE_PLACE_INPUTS))
+
+# Synthesis
+$(ENGINE_OUT)/synth.v: $(ENGINE_KEYS)/synth.key
+	@echo "engine: synthesis"
+	@mkdir -p $(@D)
+	rm -f $@
+	$(ENGINE_ORFS) clean_synth
+	$(ENGINE_ORFS) synth
+	cp $(ENGINE_RESULTS)/1_2_yosys.v $@
+
+# Die, core, memories and pins from the first synthesis
+$(ENGINE_BUILD)/floorplan/floorplan.mk: $(ENGINE_KEYS)/plan.key $(ENGINE_OUT)/synth.v
+	@echo "engine: floorplan plan"
+	rm -f $@
+	$(ENGINE_PYTHON) $(ENGINE_ROOT)/scripts/floorplan.py --netlist $(ENGINE_OUT)/synth.v \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(ENGINE_SRAM_LEFS) \
+	  --targets $(ENGINE_ROOT)/flow/engine/floorplan.toml --out $(@D)
+
+# Floorplan, scan flops and power grid
+$(ENGINE_OUT)/floorplan.odb: $(ENGINE_KEYS)/floorplan.key $(ENGINE_BUILD)/floorplan/floorplan.mk
+	@echo "engine: floorplan"
+	rm -f $@
+	$(ENGINE_ORFS) clean_floorplan
+	$(ENGINE_ORFS) floorplan
+	cp $(ENGINE_RESULTS)/2_floorplan.odb $@
+
+# Global and detailed placement, with the chains stitched in between
+$(ENGINE_OUT)/placed.odb: $(ENGINE_KEYS)/place.key $(ENGINE_OUT)/floorplan.odb
+	@echo "engine: placement"
+	rm -f $@ $(ENGINE_OUT)/placed.def
+	$(ENGINE_ORFS) clean_place
+	$(ENGINE_ORFS) place
+	cp $(ENGINE_RESULTS)/3_place.odb $@
+	cp $(ENGINE_RESULTS)/3_place.sdc $(ENGINE_OUT)/placed.sdc
+
+# Hold the placed engine to its floorplan and scan targets
+engine-check: $(ENGINE_OUT)/placed.odb
+	$(ENGINE_PYTHON) $(ENGINE_ROOT)/scripts/check_floorplan.py --design $< --netlist $(ENGINE_OUT)/synth.v \
+	  --targets $(ENGINE_ROOT)/flow/engine/floorplan.toml --config $(ENGINE_ROOT)/flow/engine/config.mk \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(ENGINE_SRAM_LEFS)
+
+$(ENGINE_OUT)/placed.def: $(ENGINE_OUT)/placed.odb
+	printf 'read_db %s\nwrite_def %s\n' $< $@ > $(ENGINE_BUILD)/write_def.tcl
+	openroad -no_init -exit $(ENGINE_BUILD)/write_def.tcl > $(ENGINE_BUILD)/write_def.log
+
+# The check must fail on a layout whose sample buffer is flipped
+engine-check-test: $(ENGINE_OUT)/placed.def
+	@mkdir -p $(ENGINE_BUILD)/check-test
+	sed '/RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED/ s/) N ;/) FS ;/' $< > $(ENGINE_BUILD)/check-test/flipped.def
+	@if cmp -s $< $(ENGINE_BUILD)/check-test/flipped.def; then echo "engine: the flipped copy equals the layout"; exit 1; fi
+	@echo "engine: checking the flipped layout, which must fail"
+	@if $(ENGINE_PYTHON) $(ENGINE_ROOT)/scripts/check_floorplan.py --design $(ENGINE_BUILD)/check-test/flipped.def \
+	  --netlist $(ENGINE_OUT)/synth.v --targets $(ENGINE_ROOT)/flow/engine/floorplan.toml \
+	  --config $(ENGINE_ROOT)/flow/engine/config.mk \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(ENGINE_SRAM_LEFS) \
+	  > $(ENGINE_BUILD)/check-test/flipped.log; then echo "engine: the check passed a flipped memory"; exit 1; fi
+	@grep "FAIL .* in R0" $(ENGINE_BUILD)/check-test/flipped.log
+	@echo "engine: the check caught the flipped memory"
+
+# Picture of the placed engine
+engine-image: $(ENGINE_OUT)/placed.def
+	klayout -zz -r $(ENGINE_ROOT)/flow/common/layout_image.py -rd design=$< -rd png=$(ENGINE_OUT)/placed.png \
+	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(ENGINE_SRAM_LEFS)"
+
+# Slack of each mode at the slow corner
+engine-timing: $(ENGINE_OUT)/placed.odb
+	@mkdir -p $(ENGINE_OUT)/timing
+	cd $(ENGINE_ROOT) && for mode in func shift bist; do \
+	  ENGINE_DESIGN=$< ENGINE_MODE=$$mode ENGINE_REPORT=$(ENGINE_OUT)/timing/$$mode.rpt \
+	    openroad -no_init -threads $(ENGINE_CORES) -exit flow/engine/mode_timing.tcl || exit 1; \
+	done
+
+# Constraints and taps before routing
+engine-early: $(ENGINE_OUT)/placed.odb
+	cd $(ENGINE_ROOT) && signoff run signoff/engine.toml --early $<
+
+engine-clean:
+	rm -rf $(ENGINE_BUILD)
+
+engine-always:

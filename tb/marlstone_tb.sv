@@ -1,0 +1,1092 @@
+// Marlstone-EQ testbench
+
+module marlstone_tb;
+
+  import bench_pkg::*;
+
+  typedef int id_list_t [$];
+
+  localparam logic [7:0] UNMAPPED [7] = '{8'h1C, 8'h34, 8'h38, 8'h3C, 8'h40, 8'h80, 8'hFC};
+  localparam logic [3:0] BYPASS_CODES [6] = '{4'b1111, 4'b0000, 4'b0011, 4'b0110, 4'b1010, 4'b1110};
+
+  longint unsigned seed = 1;
+  longint unsigned watchdog_cycles = 200000;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        tck = 1'b0;
+  logic        trst_n = 1'b1;
+  logic        axil_clk_out;
+
+  logic        s_axis_tvalid;
+  logic        s_axis_tready;
+  logic [31:0] s_axis_tdata;
+  logic        s_axis_tlast;
+  logic [8:0]  s_axis_tuser;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready;
+  logic [31:0] m_axis_tdata;
+  logic        m_axis_tlast;
+  logic [8:0]  m_axis_tuser;
+
+  logic        s_axil_awvalid;
+  logic        s_axil_awready;
+  logic [7:0]  s_axil_awaddr;
+  logic        s_axil_wvalid;
+  logic        s_axil_wready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0]  s_axil_wstrb;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_arvalid;
+  logic        s_axil_arready;
+  logic [7:0]  s_axil_araddr;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+
+  logic        test_mode = 1'b0;
+  logic        scan_enable = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  marlstone dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .axil_clk_out   (axil_clk_out),
+    .tck            (tck),
+    .trst_n         (trst_n),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tuser   (s_axis_tuser),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tuser   (m_axis_tuser),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .test_mode      (test_mode),
+    .scan_enable    (scan_enable),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  axil_master axil (
+    .aclk    (axil_clk_out),
+    .rst_n   (rst_n),
+    .awvalid (s_axil_awvalid),
+    .awready (s_axil_awready),
+    .awaddr  (s_axil_awaddr),
+    .wvalid  (s_axil_wvalid),
+    .wready  (s_axil_wready),
+    .wdata   (s_axil_wdata),
+    .wstrb   (s_axil_wstrb),
+    .bvalid  (s_axil_bvalid),
+    .bready  (s_axil_bready),
+    .bresp   (s_axil_bresp),
+    .arvalid (s_axil_arvalid),
+    .arready (s_axil_arready),
+    .araddr  (s_axil_araddr),
+    .rvalid  (s_axil_rvalid),
+    .rready  (s_axil_rready),
+    .rdata   (s_axil_rdata),
+    .rresp   (s_axil_rresp)
+  );
+
+  jtag_master jtag (
+    .tck    (tck),
+    .trst_n (trst_n),
+    .tms    (tms),
+    .tdi    (tdi),
+    .tdo    (tdo)
+  );
+
+  stream_source source (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .tvalid (s_axis_tvalid),
+    .tready (s_axis_tready),
+    .tdata  (s_axis_tdata),
+    .tlast  (s_axis_tlast),
+    .tuser  (s_axis_tuser)
+  );
+
+  stream_sink sink (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .tvalid (m_axis_tvalid),
+    .tready (m_axis_tready),
+    .tdata  (m_axis_tdata),
+    .tlast  (m_axis_tlast),
+    .tuser  (m_axis_tuser)
+  );
+
+  // Count clk edges and stop a hung run
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      stop("FAIL");
+    end
+  end
+
+  // Check that no port accepts anything in reset
+  int samples_after_release = 100;
+
+  always @(negedge clk) begin
+    #(clk_period_ns / 2.0 - SAMPLE_NS);
+    if (!rst_n) begin
+      samples_after_release = 0;
+    end else if (samples_after_release < 100) begin
+      samples_after_release++;
+    end
+
+    if (samples_after_release <= 3) begin
+      if (s_axis_tready || m_axis_tvalid || s_axil_awready || s_axil_wready || s_axil_bvalid ||
+          s_axil_arready || s_axil_rvalid) begin
+        fail($sformatf("ready or valid during core reset: s_axis_tready %b m_axis_tvalid %b aw %b w %b b %b ar %b r %b",
+                       s_axis_tready, m_axis_tvalid, s_axil_awready, s_axil_wready, s_axil_bvalid,
+                       s_axil_arready, s_axil_rvalid));
+      end
+    end
+  end
+
+  // Check the phases of the divided clock and its start after reset
+  realtime axil_edge_time = 0.0;
+  bit      axil_seen = 1'b0;
+  bit      reset_in_low_phase = 1'b0;
+  realtime release_edge_time = 0.0;
+  bit      release_edge_wanted = 1'b0;
+  bit      first_rise_wanted = 1'b0;
+  int      start_offset = -1;
+
+  always @(negedge rst_n) begin
+    reset_in_low_phase = 1'b1;
+  end
+
+  always @(posedge rst_n) begin
+    if (axil_clk_out !== 1'b0) begin
+      fail("axil_clk_out is not low at the end of a core reset");
+    end
+    release_edge_wanted = 1'b1;
+    first_rise_wanted = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (release_edge_wanted && rst_n) begin
+      release_edge_time = $realtime;
+      release_edge_wanted = 1'b0;
+    end
+  end
+
+  always @(axil_clk_out) begin
+    realtime phase;
+    int offset;
+    phase = $realtime - axil_edge_time;
+    if (axil_seen && !axil_clk_out && (phase < clk_period_ns - 0.01 || phase > clk_period_ns + 0.01)) begin
+      fail($sformatf("axil_clk_out high for %.3f ns", phase));
+    end
+    if (axil_seen && axil_clk_out && !reset_in_low_phase &&
+        (phase < clk_period_ns - 0.01 || phase > clk_period_ns + 0.01)) begin
+      fail($sformatf("axil_clk_out low for %.3f ns", phase));
+    end
+
+    if (axil_clk_out && first_rise_wanted && rst_n) begin
+      offset = int'(($realtime - release_edge_time) / (clk_period_ns / 2.0));
+      if (start_offset < 0) begin
+        start_offset = offset;
+      end else if (offset != start_offset) begin
+        fail($sformatf("axil_clk_out started %0d half periods after a release, %0d after the first",
+                       offset, start_offset));
+      end
+      first_rise_wanted = 1'b0;
+    end
+
+    if (axil_clk_out) begin
+      reset_in_low_phase = !rst_n;
+    end
+    axil_seen = rst_n || axil_seen;
+    axil_edge_time = $realtime;
+  end
+
+  // Register access
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data,
+                           input logic [1:0] expected_response = RESP_OKAY);
+    logic [1:0] response;
+    bit aborted;
+    axil.write(address, data, response, aborted);
+    if (aborted) begin
+      fail($sformatf("write to 0x%02h cut by a reset", address));
+    end else if (response !== expected_response) begin
+      fail($sformatf("write to 0x%02h answered %0d, expected %0d", address, response, expected_response));
+    end
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data,
+                          input logic [1:0] expected_response = RESP_OKAY);
+    logic [1:0] response;
+    bit aborted;
+    axil.read(address, data, response, aborted);
+    if (aborted) begin
+      fail($sformatf("read of 0x%02h cut by a reset", address));
+    end else if (response !== expected_response) begin
+      fail($sformatf("read of 0x%02h answered %0d, expected %0d", address, response, expected_response));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected, input string name,
+                            input logic [1:0] expected_response = RESP_OKAY);
+    logic [31:0] data;
+    reg_read(address, data, expected_response);
+    check_equal(name, data, expected);
+  endtask
+
+  // Load the training sequence table and settings, then open the input
+  task automatic configure(input logic [31:0] settings);
+    for (int i = 0; i < 5; i++) begin
+      reg_write(REG_TSC0 + 8'(4 * i), tsc_register(i));
+    end
+    reg_write(REG_SETTINGS, settings);
+    reg_write(REG_CONTROL, CONTROL_ENABLE);
+    source.reopen(cycle, "ENABLE was written");
+  endtask
+
+  task automatic expect_reset_values();
+    reg_expect(REG_ACCEPTED, 0, "ACCEPTED after reset");
+    reg_expect(REG_CONTROL, 0, "CONTROL after reset");
+    reg_expect(REG_DROPPED, 0, "DROPPED after reset");
+    reg_expect(REG_STATUS, 32'h10, "STATUS after reset");
+    reg_expect(REG_SETTINGS, SETTINGS_RESET, "SETTINGS after reset");
+    reg_expect(REG_BIST_RESULT, 0, "BIST_RESULT after reset");
+    reg_expect(REG_TSC0, 0, "TSC0 after reset");
+  endtask
+
+  task automatic expect_counts(input int accepted, input int dropped);
+    reg_expect(REG_ACCEPTED, accepted, "ACCEPTED");
+    reg_expect(REG_DROPPED, dropped, "DROPPED");
+  endtask
+
+  // Resets
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Assert rst_n at a random point inside a clk period
+  task automatic assert_core_reset();
+    #(clk_period_ns * real'(random_range(10, 90)) / 100.0);
+    rst_n = 1'b0;
+    source.close();
+    sink.flush();
+  endtask
+
+  // Hold rst_n for exactly its minimum of 8 clk periods
+  task automatic core_reset();
+    note("rst_n asserted");
+    assert_core_reset();
+    #(clk_period_ns * 8.0 + 0.01);
+    rst_n = 1'b1;
+    note("rst_n released");
+  endtask
+
+  // Hold trst_n for exactly its minimum of one tck period
+  task automatic tap_reset();
+    note("trst_n asserted");
+    trst_n = 1'b0;
+    #(tck_period_ns + 0.01);
+    trst_n = 1'b1;
+    note("trst_n released");
+  endtask
+
+  task automatic check_idcode();
+    logic [31:0] idcode;
+    jtag.idle();
+    jtag.scan_dr(32, 32'h0, idcode);
+    check_equal("IDCODE", idcode, IDCODE_VALUE);
+  endtask
+
+  // Offer a good burst from the first cycle after a core reset while software
+  // reads the reset values and sets the block up again
+  task automatic recover(input int id);
+    bit aborted;
+    fork
+      source.send(id, GAP_NONE, aborted);
+      begin
+        expect_reset_values();
+        configure(SETTINGS_A);
+      end
+    join
+    wait_drained(12000);
+  endtask
+
+  // Traffic
+
+  function automatic id_list_t id_range(input int first, input int count);
+    id_list_t ids;
+    for (int i = 0; i < count; i++) begin
+      ids.push_back(first + i);
+    end
+    return ids;
+  endfunction
+
+  task automatic wait_drained(input int limit);
+    longint unsigned deadline = cycle + longint'(limit);
+    while (pending.size() != 0 && cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (pending.size() != 0) begin
+      fail($sformatf("%0d bursts still without output after %0d cycles", pending.size(), limit));
+    end
+  endtask
+
+  task automatic wait_beats(input longint unsigned beats);
+    while (source.accepted_beats < beats) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Send random bursts with random gaps until a core reset
+  task automatic random_traffic(input int first, input int count);
+    bit aborted = 1'b0;
+    int gap;
+    while (!aborted && rst_n) begin
+      gap = random_range(0, 400);
+      for (int i = 0; i < gap && rst_n; i++) begin
+        @(posedge clk or negedge rst_n);
+      end
+      if (rst_n) begin
+        source.send(first + random_range(0, count - 1), GAP_RANDOM, aborted);
+      end
+    end
+  endtask
+
+  // BIST
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(REG_STATUS, status);
+  endtask
+
+  // Poll STATUS until BIST done, checking busy on the way
+  // BIST state reaches STATUS and the TAP through synchronizers, so a read can
+  // show busy some cycles after the march has ended. A read that shows busy
+  // therefore vouches only for the time STATUS_LAG cycles before it began.
+  localparam longint unsigned STATUS_LAG = 16;
+  longint unsigned last_busy_read = 0;
+
+  task automatic wait_bist_done(input int limit, output longint unsigned done_cycle);
+    logic [31:0] status;
+    longint unsigned issued;
+    longint unsigned deadline = cycle + longint'(limit);
+    do begin
+      issued = cycle;
+      read_status(status);
+      if (status[STATUS_BIST_BUSY]) begin
+        last_busy_read = issued > STATUS_LAG ? issued - STATUS_LAG : 0;
+      end
+      if (!status[STATUS_BIST_DONE] && !status[STATUS_BIST_BUSY]) begin
+        fail($sformatf("STATUS 0x%02h shows neither BIST busy nor done during a BIST", status));
+      end
+    end while (!status[STATUS_BIST_DONE] && cycle < deadline);
+    done_cycle = cycle;
+    if (!status[STATUS_BIST_DONE]) begin
+      fail($sformatf("BIST not done after %0d cycles", limit));
+    end
+  endtask
+
+  // Every burst taken before the input closed must leave before the march
+  function automatic void expect_left_before_march();
+    int held = 0;
+    foreach (pending[i]) begin
+      held += pending[i].last_in <= source.closed_at ? 1 : 0;
+    end
+    if (held != 0) begin
+      fail($sformatf("BIST done with %0d bursts still held", held));
+    end
+  endfunction
+
+  task automatic expect_bist_pass();
+    logic [31:0] status;
+    read_status(status);
+    if (status[3:1] != 3'b010) begin
+      fail($sformatf("STATUS 0x%02h after BIST, expected done without fail", status));
+    end
+    reg_expect(REG_BIST_RESULT, 0, "BIST_RESULT");
+  endtask
+
+  // Check over a while that nothing starts a BIST
+  task automatic expect_no_bist(input string cause);
+    logic [31:0] status;
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(500);
+      read_status(status);
+      if (status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE]) begin
+        fail($sformatf("STATUS 0x%02h: a BIST ran after %s", status, cause));
+      end
+    end
+  endtask
+
+  task automatic tap_bist(input logic request, output logic [15:0] captured);
+    logic [31:0] data;
+    jtag.scan_dr(16, {31'b0, request}, data);
+    captured = data[15:0];
+  endtask
+
+  task automatic tap_select_bist();
+    logic [3:0] captured;
+    jtag.scan_ir(4'b1000, captured);
+    check_equal("captured instruction", 32'(captured), 32'h1);
+  endtask
+
+  // Raise the request and wait for the acknowledge
+  task automatic tap_request(output bit acknowledged);
+    logic [15:0] captured;
+    acknowledged = 1'b0;
+    tap_bist(1'b1, captured);
+    for (int i = 0; i < 20 && !acknowledged; i++) begin
+      tap_bist(1'b1, captured);
+      acknowledged = captured[1];
+    end
+  endtask
+
+  // Lower the request and wait for the acknowledge to fall
+  task automatic tap_release();
+    logic [15:0] captured;
+    tap_bist(1'b0, captured);
+    for (int i = 0; i < 20; i++) begin
+      tap_bist(1'b0, captured);
+      if (!captured[1]) break;
+    end
+    if (captured[1]) begin
+      fail("BIST acknowledge stays high after the request fell");
+    end
+  endtask
+
+  // Let the burst under way finish, then hold the input closed
+  task automatic close_after_burst();
+    wait_beats(((source.accepted_beats + BURST_BEATS - 1) / BURST_BEATS) * BURST_BEATS);
+    source.close();
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    int first;
+    bit aborted;
+    real cycles_per_burst;
+    watchdog_cycles = 80000;
+    first = add_case("workload");
+    configure(SETTINGS_A);
+
+    note("sending 24 bursts at the case's spacing");
+    source.send_list(id_range(first, 24), GAP_CASE, aborted);
+    wait_drained(12000);
+    if (finished.size() != 24) begin
+      fail($sformatf("%0d bursts came out of 24", finished.size()));
+    end else begin
+      cycles_per_burst = real'(finished[23].last_out - finished[0].last_out) / 23.0;
+      note($sformatf("%.1f cycles per burst", cycles_per_burst));
+      $display("FIGURE carriers %.1f", 67500.0 / cycles_per_burst);
+    end
+    note($sformatf("longest wait of a beat at s_axis: %0d cycles", source.longest_wait));
+    if (source.longest_wait > 1687) begin
+      fail("s_axis held a beat back for longer than a burst interval");
+    end
+    expect_counts(24, 0);
+    reg_expect(REG_STATUS, 32'h11, "STATUS when idle");
+  endtask
+
+  task automatic run_latency();
+    int first;
+    bit aborted;
+    longint unsigned latency;
+    watchdog_cycles = 20000;
+    first = add_case("latency");
+    configure(SETTINGS_A);
+
+    note("one burst with every engine free");
+    source.send(first, GAP_NONE, aborted);
+    wait_drained(12000);
+    if (finished.size() == 1) begin
+      latency = finished[0].last_out - finished[0].last_in;
+      $display("FIGURE latency_cycles %0d", latency);
+      if (latency > 7000) begin
+        fail($sformatf("latency %0d cycles, limit 7000", latency));
+      end
+    end
+    expect_counts(1, 0);
+  endtask
+
+  task automatic run_one_busy();
+    int first;
+    bit aborted;
+    longint unsigned latency;
+    watchdog_cycles = 40000;
+    first = add_case("static");
+    configure(SETTINGS_A);
+
+    note("one burst, then three more while its engine is busy");
+    source.send(first, GAP_NONE, aborted);
+    wait_cycles(2000);
+    source.send_list(id_range(first + 1, 3), GAP_NONE, aborted);
+
+    note("a fifth burst once the first engine is free");
+    while (finished.size() < 1) begin
+      @(posedge clk);
+    end
+    source.send(first + 4, GAP_NONE, aborted);
+    wait_drained(15000);
+
+    foreach (finished[i]) begin
+      latency = finished[i].last_out - finished[i].last_in;
+      note($sformatf("burst %0d latency %0d cycles", finished[i].id, latency));
+      if (latency > 7000) begin
+        fail($sformatf("burst %0d took %0d cycles with an engine free", finished[i].id, latency));
+      end
+    end
+    if (finished.size() != 5) begin
+      fail($sformatf("%0d bursts came out of 5", finished.size()));
+    end
+    expect_counts(5, 0);
+  endtask
+
+  task automatic run_malformed();
+    int filler;
+    int first;
+    bit aborted;
+    int dropped;
+    int accepted;
+    watchdog_cycles = 100000;
+    filler = add_case("static");
+    first = add_case("malformed");
+    dropped = dropped_between(first, bursts - 1);
+    accepted = (bursts - first) - dropped;
+    configure(SETTINGS_A);
+
+    note("malformed bursts at the case's spacing, cut through to free engines");
+    source.send_list(id_range(first, bursts - first), GAP_CASE, aborted);
+    wait_drained(20000);
+    expect_counts(accepted, dropped);
+
+    note("malformed bursts queued behind eight good ones");
+    source.send_list({id_range(filler, 8), id_range(first, bursts - first)}, GAP_NONE, aborted);
+    wait_drained(40000);
+    expect_counts(2 * accepted + 8, 2 * dropped);
+  endtask
+
+  task automatic run_bist();
+    int first;
+    bit aborted;
+    bit acknowledged;
+    longint unsigned start;
+    longint unsigned done_cycle;
+    longint unsigned march_cycles;
+    longint unsigned issued;
+    logic [15:0] captured;
+    watchdog_cycles = 200000;
+    first = add_case("static");
+    void'(add_case("profiles"));
+    configure(SETTINGS_A);
+
+    note("BIST from the register with the block idle");
+    start = cycle;
+    reg_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_BIST_START);
+    wait_bist_done(100000, done_cycle);
+    march_cycles = done_cycle - start;
+    note($sformatf("BIST took %0d cycles", march_cycles));
+    expect_bist_pass();
+
+    note("second start while BIST is busy");
+    start = cycle;
+    reg_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_BIST_START);
+    wait_cycles(int'(march_cycles / 2));
+    reg_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_BIST_START);
+    wait_bist_done(100000, done_cycle);
+    if (done_cycle - start > march_cycles + 100) begin
+      fail($sformatf("BIST took %0d cycles with a second start, %0d alone", done_cycle - start, march_cycles));
+    end
+    expect_bist_pass();
+
+    note("BIST from the register in the middle of burst 4");
+    fork
+      source.send_list(id_range(first, 6), GAP_NONE, aborted);
+      begin
+        wait_beats(3 * BURST_BEATS + 75);
+        reg_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_BIST_START);
+        close_after_burst();
+        wait_bist_done(100000, done_cycle);
+        expect_left_before_march();
+        source.reopen(last_busy_read, "STATUS last showed BIST busy");
+        expect_bist_pass();
+      end
+    join
+    wait_drained(20000);
+    expect_counts(6, 0);
+
+    note("BIST from the TAP in mid-traffic");
+    tap_select_bist();
+    fork
+      source.send_list(id_range(first + 6, 6), GAP_NONE, aborted);
+      begin
+        wait_beats(7 * BURST_BEATS + 40);
+        tap_request(acknowledged);
+        if (!acknowledged) begin
+          fail("TAP BIST request not acknowledged");
+        end
+        close_after_burst();
+        tap_release();
+        do begin
+          issued = cycle;
+          tap_bist(1'b0, captured);
+          if (captured[3]) begin
+            last_busy_read = issued - STATUS_LAG;
+          end
+        end while (!captured[4] && cycle < issued + 100000);
+        expect_left_before_march();
+        source.reopen(last_busy_read, "the BIST register last showed busy");
+        check_equal("BIST register after a TAP start", 32'(captured), 32'h10);
+        expect_bist_pass();
+      end
+    join
+    wait_drained(20000);
+    expect_counts(12, 0);
+
+    note("rst_n alone after an odd number of TAP starts");
+    core_reset();
+    recover(first + 12);
+    expect_no_bist("rst_n alone");
+
+    note("trst_n alone");
+    tap_reset();
+    expect_no_bist("trst_n alone");
+
+    note("TAP start with the request left high across both resets");
+    tap_select_bist();
+    tap_request(acknowledged);
+    if (!acknowledged) begin
+      fail("TAP BIST request not acknowledged");
+    end
+    wait_bist_done(100000, done_cycle);
+    expect_bist_pass();
+    core_reset();
+    recover(first + 13);
+    expect_no_bist("rst_n with the TAP request high");
+    tap_reset();
+    expect_no_bist("trst_n with the TAP request high");
+
+    note("TAP start while the core is in reset");
+    tap_select_bist();
+    assert_core_reset();
+    tap_bist(1'b1, captured);
+    tap_bist(1'b1, captured);
+    if (captured[2:1] != 2'b10) begin
+      fail($sformatf("BIST register 0x%04h in core reset, expected refused without acknowledge", captured));
+    end
+    rst_n = 1'b1;
+    note("rst_n released with the TAP request high");
+    recover(first + 14);
+    expect_no_bist("a refused request");
+
+    note("TAP start after the refusal, with trst_n during the march");
+    tap_release();
+    tap_request(acknowledged);
+    if (!acknowledged) begin
+      fail("TAP BIST request not acknowledged after a refusal");
+    end
+    tap_reset();
+    wait_bist_done(100000, done_cycle);
+    expect_bist_pass();
+    tap_select_bist();
+    tap_bist(1'b0, captured);
+    check_equal("BIST register after the march", 32'(captured), 32'h10);
+
+    source.send(first + 15, GAP_NONE, aborted);
+    wait_drained(12000);
+  endtask
+
+  task automatic run_cfgchange();
+    int first;
+    bit aborted;
+    logic [31:0] data;
+    watchdog_cycles = 60000;
+    first = add_case("cfgchange");
+    configure(SETTINGS_A);
+
+    note("SETTINGS written while burst 1 is being equalized");
+    fork
+      source.send_list(id_range(first, 4), GAP_CASE, aborted);
+      begin
+        while (sink.taken_beats < BURST_WORDS + 1) begin
+          @(posedge clk);
+        end
+        if (source.accepted_beats != 2 * BURST_BEATS) begin
+          fail("burst 2 started before the SETTINGS write");
+        end
+        reg_write(REG_SETTINGS, SETTINGS_B);
+        reg_read(REG_SETTINGS, data);
+        check_equal("SETTINGS", data, SETTINGS_B);
+      end
+    join
+    wait_drained(12000);
+    expect_counts(4, 0);
+  endtask
+
+  task automatic run_resets();
+    int first;
+    int count;
+    bit aborted;
+    logic [31:0] data;
+    logic [1:0] response;
+    watchdog_cycles = 400000;
+    first = add_case("static");
+    void'(add_case("profiles"));
+    count = bursts - first;
+    configure(SETTINGS_A);
+
+    note("rst_n alone in mid-traffic from a random state");
+    sink.ready_mode = READY_RANDOM;
+    fork
+      random_traffic(first, count);
+      begin
+        wait_cycles(random_range(3000, 12000));
+        core_reset();
+      end
+    join
+    sink.ready_mode = READY_HIGH;
+    recover(first + random_range(0, count - 1));
+
+    note("trst_n alone during an IDCODE scan in mid-traffic");
+    fork
+      source.send_list(id_range(first, 4), GAP_NONE, aborted);
+      begin
+        fork
+          jtag.scan_dr(32, 32'h0, data);
+          begin
+            repeat (random_range(8, 30)) @(posedge tck);
+            #(tck_period_ns * real'(random_range(10, 90)) / 100.0);
+            tap_reset();
+          end
+        join_any
+        disable fork;
+        check_idcode();
+      end
+    join
+    wait_drained(15000);
+
+    note("both resets together from a random state");
+    sink.ready_mode = READY_RANDOM;
+    fork
+      random_traffic(first, count);
+      begin
+        wait_cycles(random_range(2000, 9000));
+        fork
+          core_reset();
+          tap_reset();
+          begin
+            @(posedge trst_n);
+            check_idcode();
+          end
+        join
+      end
+    join
+    sink.ready_mode = READY_HIGH;
+    recover(first + random_range(0, count - 1));
+
+    // Sweep over the access and the crossing of its result into the other clock
+    for (int kind = 0; kind < 2; kind++) begin
+      if (kind == 0) begin
+        reg_write(REG_CONTROL, 0);
+      end
+      for (int offset = 0; offset < (kind == 0 ? 10 : 8); offset++) begin
+        note($sformatf("rst_n in clk cycle %0d of a register %s", offset, kind == 0 ? "write" : "read"));
+        fork
+          if (kind == 0) begin
+            axil.write(REG_CONTROL, CONTROL_ENABLE, response, aborted);
+          end else begin
+            axil.read(REG_ACCEPTED, data, response, aborted);
+          end
+          begin
+            @(posedge axil_clk_out);
+            wait_cycles(offset);
+            core_reset();
+          end
+        join
+        recover(first + random_range(0, count - 1));
+        if (kind == 0) begin
+          reg_write(REG_CONTROL, 0);
+        end
+      end
+    end
+  endtask
+
+  task automatic run_backpressure();
+    int first;
+    int count;
+    bit aborted;
+    longint unsigned quiet_since;
+    logic [31:0] status;
+    watchdog_cycles = 150000;
+    first = add_case("static");
+    void'(add_case("profiles"));
+    count = bursts - first;
+    configure(SETTINGS_A);
+
+    note("m_axis_tready held low until the input stops");
+    sink.ready_mode = READY_LOW;
+    fork
+      source.send_list(id_range(first, count), GAP_NONE, aborted);
+      begin
+        quiet_since = cycle;
+        while (cycle < quiet_since + 8000 && cycle < 40000) begin
+          @(posedge clk);
+          if (source.last_accept > quiet_since) begin
+            quiet_since = source.last_accept;
+          end
+        end
+        if (cycle < quiet_since + 8000) begin
+          fail("input still taking beats with m_axis stalled");
+        end
+        note($sformatf("input stopped after %0d beats", source.accepted_beats));
+        if (source.accepted_beats < 11 * BURST_BEATS) begin
+          fail($sformatf("input stopped after %0d beats, before 11 bursts", source.accepted_beats));
+        end
+
+        note("random m_axis_tready with long stalls");
+        sink.ready_mode = READY_RANDOM;
+      end
+    join
+    wait_drained(60000);
+
+    note("ENABLE cleared in the middle of a burst");
+    fork
+      source.send_list(id_range(first, 4), GAP_RANDOM, aborted);
+      begin
+        wait_beats(source.accepted_beats + BURST_BEATS + 60);
+        reg_write(REG_CONTROL, 0);
+        close_after_burst();
+        wait_cycles(500);
+        read_status(status);
+        if (status[STATUS_OPEN]) begin
+          fail($sformatf("STATUS 0x%02h shows the input open with ENABLE clear", status));
+        end
+        reg_write(REG_CONTROL, CONTROL_ENABLE);
+        source.reopen(cycle, "ENABLE was set again");
+      end
+    join
+    wait_drained(30000);
+    expect_counts(count + 4, 0);
+  endtask
+
+  task automatic run_regs_tap();
+    logic [31:0] data;
+    logic [3:0] captured;
+    logic [1:0] response;
+    bit aborted;
+    watchdog_cycles = 30000;
+
+    note("reset values");
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    expect_reset_values();
+    for (int i = 1; i < 5; i++) begin
+      reg_expect(REG_TSC0 + 8'(4 * i), 0, $sformatf("TSC%0d after reset", i));
+    end
+
+    note("unmapped addresses");
+    foreach (UNMAPPED[i]) begin
+      logic [7:0] address;
+      address = UNMAPPED[i];
+      reg_write(address, 32'hFFFF_FFFF, RESP_SLVERR);
+      reg_expect(address, 0, $sformatf("unmapped 0x%02h", address), RESP_SLVERR);
+    end
+
+    note("read-only registers");
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_DROPPED, 32'hFFFF_FFFF);
+    reg_write(REG_ACCEPTED, 32'hFFFF_FFFF);
+    reg_write(REG_BIST_RESULT, 32'hFFFF_FFFF);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_expect(REG_STATUS, 32'h10, "STATUS after a write");
+    expect_counts(0, 0);
+    reg_expect(REG_BIST_RESULT, 0, "BIST_RESULT after a write");
+
+    note("read and write registers");
+    reg_write(REG_SETTINGS, 32'hFFFF_FFFF);
+    reg_expect(REG_SETTINGS, 32'h0000_0F0F, "SETTINGS");
+    reg_write(REG_SETTINGS, 32'h0000_0A05);
+    reg_expect(REG_SETTINGS, 32'h0000_0A05, "SETTINGS");
+    for (int i = 0; i < 5; i++) begin
+      reg_write(REG_TSC0 + 8'(4 * i), 32'hFFFF_FFFF);
+      reg_expect(REG_TSC0 + 8'(4 * i), 32'h7777_7777, $sformatf("TSC%0d", i));
+      reg_write(REG_TSC0 + 8'(4 * i), 32'h1234_5670 + 32'(i));
+      reg_expect(REG_TSC0 + 8'(4 * i), (32'h1234_5670 + 32'(i)) & 32'h7777_7777, $sformatf("TSC%0d", i));
+    end
+    reg_write(REG_CONTROL, 32'hFFFF_FFFD);
+    reg_expect(REG_CONTROL, CONTROL_ENABLE, "CONTROL");
+    wait_cycles(20);
+    reg_expect(REG_STATUS, 32'h11, "STATUS with ENABLE set");
+    reg_write(REG_CONTROL, 0);
+    reg_expect(REG_CONTROL, 0, "CONTROL");
+    wait_cycles(20);
+    reg_expect(REG_STATUS, 32'h10, "STATUS with ENABLE clear");
+
+    note("byte strobes and ignored address bits");
+    reg_write(REG_TSC0 + 8'h4, 0);
+    axil.write_ordered(REG_TSC0 + 8'h4, 32'hFFFF_FFFF, 4'b0101, 0, 1'b0, response, aborted);
+    reg_expect(REG_TSC0 + 8'h4, 32'h0077_0077, "TSC1 after strobes 0101");
+    axil.write_ordered(REG_TSC0 + 8'h4, 32'h1111_1111, 4'b1010, 0, 1'b0, response, aborted);
+    reg_expect(REG_TSC0 + 8'h4, 32'h1177_1177, "TSC1 after strobes 1010");
+    axil.write_ordered(REG_SETTINGS, 32'h0000_0303, 4'b0010, 0, 1'b0, response, aborted);
+    reg_expect(REG_SETTINGS, 32'h0000_0305, "SETTINGS after strobe 0010");
+    reg_write(REG_SETTINGS + 8'h3, 32'h0000_0102);
+    reg_expect(REG_SETTINGS + 8'h1, 32'h0000_0102, "SETTINGS through 0x0F and 0x0D");
+
+    note("address before data and data before address");
+    axil.write_ordered(REG_TSC0 + 8'h8, 32'h0000_3456, 4'hF, 3, 1'b0, response, aborted);
+    reg_expect(REG_TSC0 + 8'h8, 32'h0000_3456, "TSC2 written address first");
+    axil.write_ordered(REG_TSC0 + 8'h8, 32'h0000_6543, 4'hF, 3, 1'b1, response, aborted);
+    reg_expect(REG_TSC0 + 8'h8, 32'h0000_6543, "TSC2 written data first");
+
+    note("read and write of one register in the same cycle");
+    axil.read_and_write(REG_SETTINGS, 32'h0000_0407, data, aborted);
+    check_equal("SETTINGS read with a write", data, 32'h0000_0102);
+    reg_expect(REG_SETTINGS, 32'h0000_0407, "SETTINGS after the write");
+    axil.read_and_write(REG_TSC0 + 8'hC, 32'h0000_0005, data, aborted);
+    check_equal("TSC3 read with a write", data, 32'h1234_5673 & 32'h7777_7777);
+    reg_expect(REG_TSC0 + 8'hC, 32'h0000_0005, "TSC3 after the write");
+
+    note("answers held by the master");
+    axil.hold_responses(REG_TSC0 + 8'h10, 32'h7654_3210, REG_TSC0, 32'h0123_4567, 5, aborted);
+    reg_expect(REG_TSC0 + 8'h10, 32'h7654_3210 & 32'h7777_7777, "TSC4 written behind a held B answer");
+    reg_expect(REG_TSC0, 32'h0123_4567 & 32'h7777_7777, "TSC0 written while a B answer was held");
+
+    note("IDCODE after trst_n and instruction capture");
+    check_idcode();
+    jtag.scan_ir(4'b0001, captured);
+    check_equal("captured instruction", 32'(captured), 32'h1);
+    check_idcode();
+
+    note("BYPASS for its own code and for unused codes");
+    foreach (BYPASS_CODES[i]) begin
+      logic [3:0] code;
+      code = BYPASS_CODES[i];
+      jtag.scan_ir(code, captured);
+      check_equal("captured instruction", 32'(captured), 32'h1);
+      jtag.scan_dr(9, 32'h0000_01B3, data);
+      check_equal($sformatf("BYPASS output for code %04b", code), data, 32'h0000_0166);
+    end
+
+    note("BIST register when idle");
+    jtag.scan_ir(4'b1000, captured);
+    jtag.scan_dr(16, 32'h0, data);
+    check_equal("BIST register", data, 32'h0);
+
+    note("TAP reset by tms and by trst_n");
+    jtag.scan_ir(4'b1111, captured);
+    jtag.reset_by_tms();
+    check_idcode();
+    jtag.scan_ir(4'b1111, captured);
+    tap_reset();
+    check_idcode();
+  endtask
+
+  // Send the profile bursts four times, one burst later each time, so that
+  // each of them is equalized by every engine
+  task automatic run_channels();
+    int rail;
+    int profiles;
+    bit aborted;
+    id_list_t ids;
+    watchdog_cycles = 120000;
+    rail = add_case("rail");
+    profiles = add_case("profiles");
+    configure(SETTINGS_A);
+
+    for (int round = 0; round < 4; round++) begin
+      ids = {ids, id_range(profiles, 8), id_range(rail + round, round < 3 ? 1 : 5)};
+    end
+    note($sformatf("%0d rail and profile bursts at the cases' spacing", ids.size()));
+    source.send_list(ids, GAP_CASE, aborted);
+    wait_drained(15000);
+    expect_counts(ids.size(), 0);
+  endtask
+
+  // Main
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    seed_random(seed);
+    clear_cases();
+
+    // Start clk, and tck at a random phase to it
+    fork
+      forever #(clk_period_ns / 2.0) clk = ~clk;
+      begin
+        #(real'(random_range(0, 999)) * tck_period_ns / 1000.0);
+        forever #(tck_period_ns / 2.0) tck = ~tck;
+      end
+    join_none
+    note($sformatf("clk %.3f ns, seed %0d", clk_period_ns, seed));
+
+    // Apply both resets from the start
+    #1;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    source.close();
+    #(clk_period_ns * 10.0);
+    trst_n = 1'b1;
+    #(clk_period_ns * 0.37);
+    rst_n = 1'b1;
+    axil.checking = 1'b1;
+    @(posedge axil_clk_out);
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "one_busy": run_one_busy();
+      "malformed": run_malformed();
+      "bist": run_bist();
+      "cfgchange": run_cfgchange();
+      "resets": run_resets();
+      "backpressure": run_backpressure();
+      "regs_tap": run_regs_tap();
+      "channels": run_channels();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    note("done");
+    stop(errors == 0 ? "PASS" : "FAIL");
+  end
+
+endmodule
