@@ -5,7 +5,7 @@ PYTHON ?= python3
 THREADS ?= 4
 export TMPDIR ?= /tmp
 
-.PHONY: all model bench check ci-checks signoff signoff-engine signoff-marlstone early clean help
+.PHONY: all model model-test bench mutants ci ci-flow clean help
 
 all: model bench
 
@@ -14,7 +14,7 @@ help:
 	@echo "make bench             signoff lock,design,bench at both levels"
 	@echo "make engine-place      engine flow up to detailed placement"
 	@echo "make marlstone-place   top flow up to detailed placement"
-	@echo "make check             the project's own checks run in CI"
+	@echo "make ci                the checks that continuous integration runs"
 	@echo "make signoff           both levels to GDS and the full sign-off"
 
 # Reference model, generated ROMs and cases
@@ -23,10 +23,42 @@ model:
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) model/report.py
 
+# Model self-test, which also checks that the committed cases are current
+model-test:
+	$(PYTHON) model/test_model.py
+
 # Sign-off groups that need only the sources
 bench:
-	signoff run signoff/engine.toml --only lock,design,bench
-	signoff run signoff/marlstone.toml --only lock,design,bench
+	signoff run signoff/engine.toml -j $(THREADS) --only lock,design,bench --out build/signoff/engine.bench
+	signoff run signoff/marlstone.toml -j $(THREADS) --only lock,design,bench --out build/signoff/marlstone.bench
+
+mutants:
+	signoff run signoff/marlstone.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/marlstone.mutants
+
+# Engine to placement, its floorplan and scan check, and the early sign-off of both levels
+ci-flow:
+	$(MAKE) engine-place ENGINE_CORES=$(THREADS)
+	$(MAKE) engine-check engine-check-test
+	$(MAKE) engine-early
+	$(MAKE) marlstone-synth
+	$(MAKE) marlstone-early
+
+# Everything that continuous integration runs, with the flow beside the benches
+ci:
+	@echo "ci: model self-test"
+	$(MAKE) model-test
+	@echo "ci: benches, mutants and the engine flow, side by side"
+	@mkdir -p build/ci
+	$(MAKE) bench > build/ci/bench.log 2>&1 & bench=$$!; \
+	$(MAKE) mutants > build/ci/mutants.log 2>&1 & mutants=$$!; \
+	$(MAKE) ci-flow > build/ci/flow.log 2>&1 & flow=$$!; \
+	status=0; \
+	wait $$bench || { echo "ci: bench failed"; status=1; }; \
+	wait $$mutants || { echo "ci: mutants failed"; status=1; }; \
+	wait $$flow || { echo "ci: flow failed"; status=1; }; \
+	grep -h "^SIGNOFF\|^FAIL\|^ERROR" build/ci/bench.log build/ci/mutants.log build/ci/flow.log; \
+	tail -n 20 build/ci/flow.log; \
+	exit $$status
 
 -include flow/engine.mk
 -include flow/marlstone.mk

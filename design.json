@@ -98,7 +98,7 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/marlstone/config.mk",
-    "sdc": ["constraints/marlstone_func.sdc"]
+    "sdc": ["constraints/marlstone.sdc"]
   },
   "goal": {
     "figure": "bench_carriers",

@@ -94,7 +94,7 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/engine/config.mk",
-    "sdc": ["constraints/engine_func.sdc"]
+    "sdc": ["constraints/engine.sdc"]
   },
   "goal": {
     "figure": "bench_carriers",

@@ -40,8 +40,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flip-flops are stitched into each chain after global placement"
 
-# JTAG inputs into the TAP's tck domain
+# Scan lockup latch where a chain changes clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the chain's bit for half a cycle where the chain moves to another clock"
+
+# Core reset, in functional use
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "trst_n"]
+modes = ["func", "bist"]
+reason = "outside pins, asserted asynchronously and released through reset synchronizers"
+
+# Core reset in test mode, where the synchronizers pass it straight through
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "trst_n"]
+modes = ["shift"]
+reason = "the tester holds the resets static through shift and capture"
+
+# Single-bit controls between tck and clk, and the divider's reset copy
 [[crossing]]
 scheme = "synchroniser"
-from = ["trst_n"]
-reason = "an outside pin, asynchronous to clk"
+from = ["u_bist_controller.u_request_sync", "u_tap.u_ack_sync", "u_tap.u_busy_sync", "u_tap.u_done_sync", "u_tap.u_core_reset_sync", "u_clock_divider.u_clear_sync"]
+reason = "one level each, held until the other side has seen it"
+
+# BIST results, held stable while the synchronized done rises
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.result_held"]
+gated_by = ["u_tap.u_done_sync"]
+reason = "the fail bits are stable from before done rises until the next start"
+
+[power]
+sources.VDD = [["TopMetal2", 227.18, 3359.34], ["TopMetal2", 681.55, 3359.34], ["TopMetal2", 1135.92, 3359.34], ["TopMetal2", 1590.29, 3359.34], ["TopMetal2", 2044.66, 3359.34], ["TopMetal2", 227.18, 47.34], ["TopMetal2", 681.55, 47.34], ["TopMetal2", 1135.92, 47.34], ["TopMetal2", 1590.29, 47.34], ["TopMetal2", 2044.66, 47.34]]
+sources.VSS = [["TopMetal2", 227.18, 3383.34], ["TopMetal2", 681.55, 3383.34], ["TopMetal2", 1135.92, 3383.34], ["TopMetal2", 1590.29, 3383.34], ["TopMetal2", 2044.66, 3383.34], ["TopMetal2", 227.18, 23.34], ["TopMetal2", 681.55, 23.34], ["TopMetal2", 1135.92, 23.34], ["TopMetal2", 1590.29, 23.34], ["TopMetal2", 2044.66, 23.34]]
