@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who were given only the requirements and the plan. Each finding below
 comes with the case that fails, and the plan was fixed before the RTL was
 written. A second set of cases (S1 to S5) was found later by reading the plan
-and the requirements. The last column names the testbench run (``+test=``)
+and the requirements. The change of the DFSE schedule, which runs two passes
+side by side, was reviewed in the same way by a reviewer who had no part in
+it, and its findings are A1 to A4. The last column names the testbench run (``+test=``)
 or flow run that covers the case. Testbench runs are listed in the
 verification document.
 
@@ -160,7 +162,13 @@ Findings
      - Each burst's fitted taps set the sample offset of each direction: the
        earliest tap within 6 dB of the strongest for forward passes, the
        latest for backward ones. The choice costs a few cycles of the fit.
-     - model report (onepath, earlypeak, latepeak, equal paths), ``channels``
+       This cures the cases above, but on the static profile, whose power
+       falls 6 dB a tap, the backward passes still make about 21% symbol
+       errors and the merged bit error rate is 1.5%, because the taps after
+       the backward offset are left as interference. A prefilter that makes
+       the backward channel minimum phase remains open.
+     - model report (onepath, earlypeak, latepeak, equal paths, static),
+       ``channels``
    * - S3
      - A core reset alone, after an odd number of TAP starts, let the core
        see a toggle and start BIST, and a TAP reset alone did the same.
@@ -184,3 +192,37 @@ Findings
        engine sends nothing two cycles after it sees ready low, and the
        collector keeps room for every word in flight.
      - ``backpressure``
+   * - A1
+     - The requirements give a symbol at most 24 cycles per pass at four
+       lanes. With two passes side by side, one pass advances a symbol every
+       40 cycles, and only the lanes take a symbol every 20.
+     - moderate
+     - None in the design, whose burst, carrier and latency budgets are all
+       met with margin. The requirement is read as lane cycles per symbol
+       (20 of 24), the per-pass figure of 40 is stated in the budget table,
+       and the reading is listed as open until the requirement's owner
+       accepts it.
+     - DFSE schedule document, ``latency``
+   * - A2
+     - At eight lanes the slot is 17 cycles, set by the 17-step work after
+       each symbol, against ``ceil(64/8) + 8 = 16``.
+     - minor
+     - None. Eight lanes is not the chosen setting, and the bound holds from
+       two to seven lanes.
+     - DFSE schedule document, lane table
+   * - A3
+     - The core's unit test tolerated two ``llr_valid`` pulses after
+       ``stall`` rose, while the shell's output queue allows one, and it did
+       not check that pass 2 arrives in burst order after all of pass 1.
+     - minor
+     - Open: the unit test is to report the second pulse and check the
+       order. The current core gives at most one pulse and keeps the order.
+     - ``tests/dfse/run`` at every lane count
+   * - A4
+     - Under the new schedule three lanes take 6,030 cycles a burst, which
+       meets 40 carriers and 7,000 cycles, so three lanes became a candidate
+       for the lane count.
+     - minor
+     - Four lanes remain the choice, because the core is larger at three
+       lanes (27,839 cells) than at four (25,891) in the same synthesis.
+     - DFSE schedule document, cells by lane count

@@ -281,3 +281,22 @@ sample reads stay in the burst's half, that the offsets match the model and
 that every burst takes the same number of cycles. You run it with
 ``tests/dfse/run``, which prints one line per burst and ends with PASS or
 FAIL.
+
+Cells by lane count
+-------------------
+
+The core alone was synthesized with the engine flow's synthesis settings at
+the slow corner, before the decision was changed to compare all pairs of
+states. The counts leave out buffers.
+
+=======  ========  ===========================================
+lanes    cells     budgets
+=======  ========  ===========================================
+2        22,522    misses 6,500 cycles a burst
+3        27,839    meets both
+4        25,891    meets both, chosen
+8        33,607    meets both
+=======  ========  ===========================================
+
+Three lanes need more cells than four, because a cycle's transitions then
+span two predecessors and the feedback window and metric read serve both.

@@ -141,29 +141,44 @@ branch metrics start.
 Budgets
 -------
 
-With ``L`` lanes a symbol takes at most ``ceil(64/L) + 8`` cycles: the
-branch metrics of the 64 transitions, then eight cycles for the end of
-add-compare-select, the decision, the tap update and the next cancellation
-terms. The cycle-by-cycle schedule is given in the DFSE schedule document.
+With ``L`` lanes the 64 transitions of a symbol take ``ceil(64/L)`` cycles,
+and the plan allows a symbol at most ``ceil(64/L) + 8`` cycles of the lanes,
+24 at four lanes. The engine runs the two outward passes side by side, and
+then the two inward passes, in alternate slots of 20 cycles at four lanes.
+Each pass then has a whole slot for the end of add-compare-select, the
+decision, the tap update one tap at a time and the next cancellation terms,
+while the other pass issues its branch metrics. The passes of a pair are
+independent, because pass 3 starts from the fitted taps and not from pass 1,
+and pass 4 starts from pass 3 alone. A pass therefore advances one symbol
+every 40 cycles, and the lanes one symbol every 20. The cycle-by-cycle
+schedule is given in the DFSE schedule document.
 
 ==========================================  ==========================  ========
 figure                                      derivation at four lanes    value
 ==========================================  ==========================  ========
-cycles per symbol per pass                  16 + 8                      24
-four passes                                 4 x 58 x 24                 5,568
-engine occupancy per burst                  fit, passes, read-out       6,500 at most
-aggregate cycles per burst, four engines    6,500 / 4                   1,625
+lane cycles per symbol                      16 issue, 4 spare           20
+cycles per symbol of one pass               two passes interleaved      40
+fit and offsets                             6 x 96 + 8                  584
+four passes                                 236 slots x 20 + 15         4,735
+engine occupancy per burst                  core, load hand-over and    5,418
+                                            read-out (engine guide)
+aggregate cycles per burst, four engines    5,418 / 4                   1,355
 cycles per burst for 40 carriers            67,500 / 40                 1,687.5
-latency, last sample to last LLR            occupancy less load, plus   7,000 at most
-                                            the top's pipeline
+latency, last sample to last LLR            occupancy less the load,    about 5,440
+                                            plus the top's pipeline
 ==========================================  ==========================  ========
 
+The budget is 6,500 cycles of engine occupancy and 7,000 cycles of latency.
+The figures above come from the DFSE schedule document and from the
+testbench's ``latency`` run, which measured 5,437 cycles.
+
 A TDMA timeslot lasts 576.9 us, which is 67,500 cycles at 117 MHz, and 40
-carriers give one burst per timeslot each. Three lanes give 30 cycles a
-symbol, about 7,900 cycles a burst, 34 carriers and a latency of about
-7,750 cycles, and two lanes about 26 carriers. Only four lanes or more meet
-both 40 carriers and the 7,000-cycle latency, and among those the lane count
-nearest the planned cell count is chosen.
+carriers give one burst per timeslot each. With the plan's schedule of
+``ceil(64/L) + 8`` cycles a symbol, three lanes would give about 7,900 cycles
+a burst, 34 carriers and a latency of about 7,750 cycles, and two lanes about
+26 carriers, so only four lanes or more were candidates. Four lanes give the
+fewest cells among them and are the chosen setting. The cell counts at each
+lane count are given in the DFSE schedule document.
 
 Memories
 --------

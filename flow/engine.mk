@@ -23,14 +23,24 @@ ENGINE_SYNTH_INPUTS = $(sort $(wildcard $(ENGINE_ROOT)/rtl/common/*.sv $(ENGINE_
 ENGINE_PLAN_INPUTS = $(ENGINE_ROOT)/scripts/floorplan.py $(ENGINE_ROOT)/flow/engine/floorplan.toml
 ENGINE_FLOORPLAN_INPUTS = $(ENGINE_ROOT)/flow/engine/pdn.tcl \
   $(addprefix $(ENGINE_ROOT)/flow/common/,scan_common.tcl scan_replace.tcl make_tracks.tcl fastroute.tcl)
-ENGINE_PLACE_INPUTS = $(ENGINE_ROOT)/flow/common/scan_stitch.tcl
+ENGINE_PLACE_INPUTS = $(ENGINE_ROOT)/flow/common/scan_stitch.tcl $(ENGINE_ROOT)/flow/common/place_repair.tcl
+
+# Views for the top, from the latest engine database
+ENGINE_ABSTRACT_SOURCE ?= $(ENGINE_OUT)/placed.odb
+ENGINE_ABSTRACT_SPEF ?= $(basename $(ENGINE_ABSTRACT_SOURCE)).spef
+ENGINE_VIEWS = $(ENGINE_OUT)/engine.lef $(foreach corner,slow typ fast,$(ENGINE_OUT)/engine_$(corner).lib)
+ENGINE_VIEW_INPUTS = $(ENGINE_ROOT)/flow/engine/write_views.tcl \
+  $(addprefix $(ENGINE_ROOT)/constraints/,engine.sdc engine_func.sdc)
+engine_view = cd $(ENGINE_ROOT) && ENGINE_VIEW=$(1) ENGINE_VIEW_FILE=$(2) ENGINE_ABSTRACT_SOURCE=$(ENGINE_ABSTRACT_SOURCE) \
+  ENGINE_ABSTRACT_SPEF=$(ENGINE_ABSTRACT_SPEF) openroad -no_init -threads $(ENGINE_CORES) -exit flow/engine/write_views.tcl
 
 .PHONY: engine-always engine-synth engine-floorplan engine-place engine-check engine-check-test engine-timing \
-  engine-image engine-early engine-clean
+  engine-image engine-early engine-abstract engine-abstract-test engine-clean
 
 engine-synth: $(ENGINE_OUT)/synth.v
 engine-floorplan: $(ENGINE_OUT)/floorplan.odb
 engine-place: $(ENGINE_OUT)/placed.odb
+engine-abstract: $(ENGINE_VIEWS)
 
 # Write a stage's key from its inputs, keeping the old file when nothing changed
 define engine_key
@@ -50,6 +60,11 @@ $(ENGINE_KEYS)/floorplan.key: $(ENGINE_KEYS)/plan.key engine-always
 
 $(ENGINE_KEYS)/place.key: $(ENGINE_KEYS)/floorplan.key engine-always
 	$(call engine_key,$< $(ENGINE_PLACE_INPUTS))
+
+# The views follow whatever database the source names, and never rebuild it
+$(ENGINE_KEYS)/abstract.key: engine-always
+	@test -f $(ENGINE_ABSTRACT_SOURCE) || { echo "engine: no $(ENGINE_ABSTRACT_SOURCE) for the views"; exit 1; }
+	$(call engine_key,$(ENGINE_ABSTRACT_SOURCE) $(wildcard $(ENGINE_ABSTRACT_SPEF)) $(ENGINE_VIEW_INPUTS))
 
 # Synthesis
 $(ENGINE_OUT)/synth.v: $(ENGINE_KEYS)/synth.key
@@ -84,6 +99,35 @@ $(ENGINE_OUT)/placed.odb: $(ENGINE_KEYS)/place.key $(ENGINE_OUT)/floorplan.odb
 	$(ENGINE_ORFS) place
 	cp $(ENGINE_RESULTS)/3_place.odb $@
 	cp $(ENGINE_RESULTS)/3_place.sdc $(ENGINE_OUT)/placed.sdc
+
+# Abstract LEF, obstructed up to TopMetal1, with the supply pins there
+$(ENGINE_OUT)/engine.lef: $(ENGINE_KEYS)/abstract.key
+	@echo "engine: abstract from $(ENGINE_ABSTRACT_SOURCE)"
+	@mkdir -p $(ENGINE_OUT)/views
+	rm -f $@
+	$(call engine_view,lef,$@) > $(ENGINE_OUT)/views/lef.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ENGINE_OUT)/views/lef.log; exit 1; }
+	@grep "^views:" $(ENGINE_OUT)/views/lef.log
+
+# Timing view of one corner, in a session with only that corner's Liberty
+$(ENGINE_OUT)/engine_%.lib: $(ENGINE_KEYS)/abstract.key
+	@echo "engine: $* timing view from $(ENGINE_ABSTRACT_SOURCE)"
+	@mkdir -p $(ENGINE_OUT)/views
+	rm -f $@
+	$(call engine_view,$*,$@) > $(ENGINE_OUT)/views/$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ENGINE_OUT)/views/$*.log; exit 1; }
+	@grep "^views:" $(ENGINE_OUT)/views/$*.log
+
+# The LEF check must fail on an abstract whose VDD pin is on Metal5
+engine-abstract-test: $(ENGINE_OUT)/engine.lef
+	@mkdir -p $(ENGINE_BUILD)/abstract-test
+	sed '/^  PIN VDD$$/,/^  END VDD$$/ s/LAYER TopMetal1/LAYER Metal5/' $< > $(ENGINE_BUILD)/abstract-test/engine.lef
+	@if cmp -s $< $(ENGINE_BUILD)/abstract-test/engine.lef; then echo "engine: the altered copy equals the abstract"; exit 1; fi
+	@echo "engine: checking the altered abstract, which must fail"
+	@if $(call engine_view,check,$(ENGINE_BUILD)/abstract-test/engine.lef) \
+	  > $(ENGINE_BUILD)/abstract-test/check.log 2>&1; then echo "engine: the check passed a VDD pin on Metal5"; exit 1; fi
+	@grep "FLW-0042" $(ENGINE_BUILD)/abstract-test/check.log
+	@echo "engine: the check caught the VDD pin on Metal5"
 
 # Hold the placed engine to its floorplan and scan targets
 engine-check: $(ENGINE_OUT)/placed.odb

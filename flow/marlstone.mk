@@ -29,7 +29,7 @@ TOP_PLAN_INPUTS = $(TOP_ROOT)/scripts/floorplan_top.py $(TOP_ROOT)/flow/marlston
   $(wildcard $(TOP_ENGINE_VIEWS)/engine_*.lib)
 TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_ROOT)/flow/marlstone/,macros.tcl zones.tcl rows.tcl pdn.tcl scan_replace.tcl) \
   $(addprefix $(TOP_ROOT)/flow/common/,scan_common.tcl make_tracks.tcl fastroute.tcl)
-TOP_PLACE_INPUTS = $(addprefix $(TOP_ROOT)/flow/marlstone/,scan_stitch.tcl release_zones.tcl place_repair.tcl)
+TOP_PLACE_INPUTS = $(addprefix $(TOP_ROOT)/flow/marlstone/,scan_stitch.tcl release_zones.tcl) $(TOP_ROOT)/flow/common/place_repair.tcl
 
 .PHONY: marlstone-always marlstone-synth marlstone-plan marlstone-floorplan marlstone-place \
   marlstone-plan-test marlstone-timing marlstone-image marlstone-taps marlstone-early marlstone-clean

@@ -50,6 +50,7 @@ export MAX_ROUTING_LAYER = Metal5
 # Scan
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/place_repair.tcl
 
 # Placement
 # Standard cells with their scan flops fill about 46% of the area that the memories and

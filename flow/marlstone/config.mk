@@ -64,7 +64,7 @@ export SCAN_HEAD_INSTANCE = u_engine3
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/marlstone/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/marlstone/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/marlstone/release_zones.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/marlstone/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/place_repair.tcl
 
 # Placement
 # The cells are few for the area that the engine column leaves, so the placer spreads them

@@ -12,31 +12,54 @@ module dfse_decision (
   output logic [3:0][8:0]      decided_error
 );
 
-  logic [3:0][17:0] pair_metric;
-  logic [3:0][2:0]  pair_label;
-  logic [1:0][17:0] quad_metric;
-  logic [1:0][2:0]  quad_label;
-  logic [2:0]       best_label;
+  // Compare every pair of states at once. A comparison tree would put three
+  // comparators and their select fanout in series, which does not fit one
+  // cycle at the slow corner.
+  logic [7:0][7:0] beaten;
+
+  for (genvar low = 0; low < 8; low++) begin : g_low
+    for (genvar high = 0; high < 8; high++) begin : g_high
+      if (high > low) begin : g_pair
+        assign beaten[low][high] = metric[high] < metric[low];
+      end else begin : g_none
+        assign beaten[low][high] = 1'b0;
+      end
+    end
+  end
 
   // Find the smallest metric, keeping the lower label on a tie
-  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
-    logic upper;
+  logic [7:0] best;
 
-    assign upper = metric[2*pair+1] < metric[2*pair];
-    assign pair_metric[pair] = upper ? metric[2*pair+1] : metric[2*pair];
-    assign pair_label[pair] = upper ? 3'(2*pair+1) : 3'(2*pair);
+  for (genvar state = 0; state < 8; state++) begin : g_best
+    logic [7:0] wins;
+
+    for (genvar other = 0; other < 8; other++) begin : g_other
+      if (other < state) begin : g_lower
+        assign wins[other] = beaten[other][state];
+      end else if (other > state) begin : g_higher
+        assign wins[other] = !beaten[state][other];
+      end else begin : g_self
+        assign wins[other] = 1'b1;
+      end
+    end
+
+    assign best[state] = &wins;
   end
 
-  for (genvar quad = 0; quad < 2; quad++) begin : g_quad
-    logic upper;
+  // Select with the one-hot result
+  logic [2:0]       best_label;
+  logic [3:0][8:0]  best_error;
 
-    assign upper = pair_metric[2*quad+1] < pair_metric[2*quad];
-    assign quad_metric[quad] = upper ? pair_metric[2*quad+1] : pair_metric[2*quad];
-    assign quad_label[quad] = upper ? pair_label[2*quad+1] : pair_label[2*quad];
+  always_comb begin
+    minimum = '0;
+    best_label = '0;
+    best_error = '0;
+    for (int state = 0; state < 8; state++) begin
+      minimum = minimum | (metric[state] & {18{best[state]}});
+      best_label = best_label | (3'(state) & {3{best[state]}});
+      best_error = best_error | (error[state] & {36{best[state]}});
+    end
   end
-
-  assign minimum = (quad_metric[1] < quad_metric[0]) ? quad_metric[1] : quad_metric[0];
-  assign best_label = (quad_metric[1] < quad_metric[0]) ? quad_label[1] : quad_label[0];
 
   logic commit_clock;
 
@@ -50,7 +73,7 @@ module dfse_decision (
   always_ff @(posedge commit_clock) begin
     decided_minimum <= minimum;
     decided_label <= best_label;
-    decided_error <= error[best_label];
+    decided_error <= best_error;
   end
 
 endmodule

@@ -1,8 +1,8 @@
 # Setup repair after detailed placement
 
-# The placement stage buffers long nets for slew and fanout with the smallest buffer, and the
-# collector's wide enables then miss setup until those trees are sized. Hold waits for the
-# clock tree.
+# The placement stage buffers long nets for slew and fanout with chains of the smallest
+# buffer, and wide selects (the collector's enables, the engine's decision) then miss setup
+# until those trees are sized. Hold waits for the clock tree.
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
