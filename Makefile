@@ -40,6 +40,7 @@ ci-flow:
 	$(MAKE) engine-place ENGINE_CORES=$(THREADS)
 	$(MAKE) engine-check engine-check-test
 	$(MAKE) engine-early
+	$(MAKE) engine-abstract
 	$(MAKE) marlstone-synth
 	$(MAKE) marlstone-early
 

@@ -33,6 +33,16 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# the top's reorder buffer, simulated in the block testbench around the engine
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Five 6-bit LLRs fill bits 29 to 0 of an LLR word
+[[allow]]
+what = "constant_output"
+names = ["llr_data[30]", "llr_data[31]"]
+reason = "a word holds five 6-bit LLRs, and bits 31 and 30 are specified as 0"
+
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

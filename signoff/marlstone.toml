@@ -46,6 +46,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the chain's bit for half a cycle where the chain moves to another clock"
 
+# Five 6-bit LLRs fill bits 29 to 0 of an output beat
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[30]", "m_axis_tdata[31]"]
+reason = "a beat holds five 6-bit LLRs, and bits 31 and 30 are specified as 0"
+
 # Core reset, in functional use
 [[crossing]]
 scheme = "reset"
@@ -74,5 +80,5 @@ gated_by = ["u_tap.u_done_sync"]
 reason = "the fail bits are stable from before done rises until the next start"
 
 [power]
-sources.VDD = [["TopMetal2", 227.18, 3359.34], ["TopMetal2", 681.55, 3359.34], ["TopMetal2", 1135.92, 3359.34], ["TopMetal2", 1590.29, 3359.34], ["TopMetal2", 2044.66, 3359.34], ["TopMetal2", 227.18, 47.34], ["TopMetal2", 681.55, 47.34], ["TopMetal2", 1135.92, 47.34], ["TopMetal2", 1590.29, 47.34], ["TopMetal2", 2044.66, 47.34]]
-sources.VSS = [["TopMetal2", 227.18, 3383.34], ["TopMetal2", 681.55, 3383.34], ["TopMetal2", 1135.92, 3383.34], ["TopMetal2", 1590.29, 3383.34], ["TopMetal2", 2044.66, 3383.34], ["TopMetal2", 227.18, 23.34], ["TopMetal2", 681.55, 23.34], ["TopMetal2", 1135.92, 23.34], ["TopMetal2", 1590.29, 23.34], ["TopMetal2", 2044.66, 23.34]]
+sources.VDD = [["TopMetal2", 264.48, 3935.34], ["TopMetal2", 793.44, 3935.34], ["TopMetal2", 1322.40, 3935.34], ["TopMetal2", 1851.36, 3935.34], ["TopMetal2", 2380.32, 3935.34], ["TopMetal2", 264.48, 47.34], ["TopMetal2", 793.44, 47.34], ["TopMetal2", 1322.40, 47.34], ["TopMetal2", 1851.36, 47.34], ["TopMetal2", 2380.32, 47.34]]
+sources.VSS = [["TopMetal2", 264.48, 3911.34], ["TopMetal2", 793.44, 3911.34], ["TopMetal2", 1322.40, 3911.34], ["TopMetal2", 1851.36, 3911.34], ["TopMetal2", 2380.32, 3911.34], ["TopMetal2", 264.48, 23.34], ["TopMetal2", 793.44, 23.34], ["TopMetal2", 1322.40, 23.34], ["TopMetal2", 1851.36, 23.34], ["TopMetal2", 2380.32, 23.34]]

@@ -29,9 +29,12 @@ module engine_east_stage (
   );
 
   always_ff @(posedge data_clk) begin
-    word_data <= llr_data;
-    word_tag  <= llr_tag;
+    word_data[29:0] <= llr_data[29:0];
+    word_tag        <= llr_tag;
   end
+
+  // Bits 31 and 30 of an LLR word are always 0, so they are not registered
+  assign word_data[31:30] = 2'b00;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
