@@ -75,7 +75,7 @@
     "files": ["tb/bench_pkg.sv", "tb/axil_master.sv", "tb/jtag_master.sv", "tb/stream_source.sv", "tb/stream_sink.sv", "tb/marlstone_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 10,
+    "seconds": 16,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -98,7 +98,7 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/marlstone/config.mk",
-    "sdc": ["constraints/marlstone.sdc"]
+    "sdc": ["constraints/marlstone_func.sdc"]
   },
   "goal": {
     "figure": "bench_carriers",

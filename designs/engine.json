@@ -70,7 +70,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 10,
+    "seconds": 16,
     "timescale": "1ns/1ps",
     "instance": "dut.u_engine0",
     "plusargs": [
@@ -94,7 +94,7 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/engine/config.mk",
-    "sdc": ["constraints/engine.sdc"]
+    "sdc": ["constraints/engine_func.sdc"]
   },
   "goal": {
     "figure": "bench_carriers",

@@ -45,8 +45,8 @@ These checks are active in every run:
   next cycle and is held until taken, and nothing is taken while an answer
   is pending.
 * ``s_axis_tready``, ``m_axis_tvalid`` and every AXI4-Lite ready and valid
-  output are 0 while ``rst_n`` is low and for the first three ``clk`` edges
-  after its release.
+  output are 0 while ``rst_n`` is low and, outside test mode, for the first
+  three ``clk`` edges after its release.
 * Every high phase of ``axil_clk_out`` lasts one ``clk`` period, every low
   phase too unless a reset stopped it, it is low when ``rst_n`` is released,
   and it rises the same number of half periods after every release.
@@ -124,8 +124,9 @@ choices of the runs that make any. ``+period_ns`` sets the ``clk`` period,
      - ``rst_n`` alone in random traffic with random ``m_axis_tready``,
        ``trst_n`` alone during an IDCODE scan while bursts flow, both together
        from a random state, and ``rst_n`` swept over ten ``clk`` cycles of a
-       ``CONTROL`` write and eight of an ``ACCEPTED`` read. Each reset has its
-       minimum length (8 ``clk`` periods, one ``tck`` period). After each
+       ``SETTINGS`` write and eight of an ``ACCEPTED`` read, each with random
+       bursts in flight. Each reset has its minimum length (8 ``clk`` periods,
+       one ``tck`` period). After each
        release a burst is offered in the first cycle and a register read in
        the first ``axil_clk_out`` cycle. The reset values must read back, no
        beat may be taken before ``ENABLE`` is written, the burst must then
@@ -150,14 +151,17 @@ choices of the runs that make any. ``+period_ns`` sets the ``clk`` period,
        old value), and a write that completes behind a held B answer while a
        second write and then a second read wait. IDCODE after ``trst_n`` and after
        five ``tms`` cycles, IR capture 0001, BYPASS for its own and five
-       unused codes, and the idle BIST register.
+       unused codes, and the idle BIST register. Last, test mode with
+       ``scan_enable`` at 0: ``axil_clk_out`` follows ``clk``, the registers
+       answer, and a burst matches the model.
      - R5, R6
      -
    * - ``channels``
      - The eight ``profiles`` bursts four times, each time one burst later in
-       the stream, with a ``rail`` burst between the rounds and the rest of
-       ``rail`` at the end, all at the cases' own spacing. Every profile is
-       equalized by every engine.
+       the stream, with a ``rail`` burst between the rounds, the rest of
+       ``rail`` and then ``static`` at the end, all at the cases' own spacing
+       (``static`` holds ``s_axis_tvalid`` low inside some bursts). Every
+       profile is equalized by every engine.
      - R1, R2, R9, S2
      -
 
@@ -183,33 +187,54 @@ mutation testing repeat it many times.
 Results
 -------
 
-Measured on the RTL with one thread per run.
+The runs below were measured one after another on the RTL, built by the
+sign-off tool with Verilator 5.046, on a machine shared with other jobs. The
+sign-off tool reports 18.4 s of RTL simulation for the whole list.
 
-==========================  ======  =======  ====================
+==========================  ======  =======  ============================
 run                         time    result   figure
-==========================  ======  =======  ====================
-``workload``
-``latency``
-``one_busy``
-``malformed``
-``bist``
-``cfgchange``
-``resets +seed=1``
-``resets +seed=2``
-``backpressure +seed=1``
-``backpressure +seed=2``
-``regs_tap``
-``channels``
-total
-==========================  ======  =======  ====================
+==========================  ======  =======  ============================
+``workload``                1.2 s   pass     ``carriers`` 40.0
+``latency``                 0.1 s   pass     ``latency_cycles`` 5437
+``one_busy``                0.2 s   pass
+``malformed``               0.7 s   pass
+``bist``                    1.8 s   pass
+``cfgchange``               0.8 s   pass
+``resets +seed=1``          4.0 s   pass
+``resets +seed=2``          3.7 s   pass
+``backpressure +seed=1``    0.8 s   pass
+``backpressure +seed=2``    1.2 s   pass
+``regs_tap``                0.2 s   pass
+``channels``                1.4 s   pass
+total                       16.0 s
+==========================  ======  =======  ============================
+
+The ``carriers`` figure equals the offered rate of the ``workload`` case,
+because the block keeps up with it. It shows that 40 carriers are carried,
+not how many more could be.
+
+Every check was seen to fail once on a bad input: a flipped bit in an
+expected word, a wrong expected ``tuser``, a beat removed from a burst, the
+settings-change case compared with the output for unchanged settings, and
+hand-made faults in the RTL for ``tdo`` outside shift, a withdrawn or changed
+``m_axis`` beat, a read taken over a pending answer, the refused bit, the
+input ready after reset, the divider cleared asynchronously and the reset
+path in test mode. Mutation testing with the sign-off tool catches 25 of 30
+mutants over all modules and 14 of 20 in control logic, against bars of 26
+and 14. The survivors are one-cycle pulses without a reset (they clear
+within the 8 cycles of a reset), the collector's arbitration order, a clock
+gate's test pin, the hold path of an SRAM read register, the scheduler's
+early latch of the settings (the specification allows any point up to the
+fit), an issue choice of the sequencer, and details of the BIST collar and
+controller that no result shows.
 
 Not tested
 ----------
 
 * ``DROPPED`` saturating at 65,535 and ``ACCEPTED`` wrapping, which need more
   bursts than a run can afford.
-* Scan (``test_mode`` and ``scan_enable`` are held at 0), which the scan
-  shift simulation covers on the netlists.
+* Scan shift (``scan_enable`` is held at 0), which the scan shift simulation
+  covers on the netlists.
 * A BIST that finds a fault, because the memory models cannot be made to
   fail from the ports.
 * ``tck`` faster or slower than 50 ns, and ``clk`` periods other than the one

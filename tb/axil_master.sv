@@ -71,9 +71,9 @@ module axil_master (
     samples_after_reset = 0;
   end
 
-  // Sample before each rising edge, whose low phase lasts one clk period
+  // Sample before each rising edge
   always @(negedge aclk) begin
-    #(clk_period_ns - SAMPLE_NS);
+    #(axil_low_ns - SAMPLE_NS);
     if (!aclk && rst_n) begin
       awready_s = awready;
       wready_s = wready;

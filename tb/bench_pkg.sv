@@ -69,6 +69,9 @@ package bench_pkg;
   real clk_period_ns = 8.547;
   real tck_period_ns = 50.0;
 
+  // low phase of axil_clk_out, half as long in test mode
+  real axil_low_ns = 8.547;
+
   // clk rising edges since time 0
   longint unsigned cycle = 0;
 

@@ -168,7 +168,7 @@ module marlstone_tb;
       samples_after_release++;
     end
 
-    if (samples_after_release <= 3) begin
+    if (samples_after_release <= (test_mode ? 0 : 3)) begin
       if (s_axis_tready || m_axis_tvalid || s_axil_awready || s_axil_wready || s_axil_bvalid ||
           s_axil_arready || s_axil_rvalid) begin
         fail($sformatf("ready or valid during core reset: s_axis_tready %b m_axis_tvalid %b aw %b w %b b %b ar %b r %b",
@@ -192,11 +192,11 @@ module marlstone_tb;
   end
 
   always @(posedge rst_n) begin
-    if (axil_clk_out !== 1'b0) begin
+    if (axil_clk_out !== 1'b0 && !test_mode) begin
       fail("axil_clk_out is not low at the end of a core reset");
     end
     release_edge_wanted = 1'b1;
-    first_rise_wanted = 1'b1;
+    first_rise_wanted = !test_mode;
   end
 
   always @(posedge clk) begin
@@ -210,6 +210,9 @@ module marlstone_tb;
     realtime phase;
     int offset;
     phase = $realtime - axil_edge_time;
+    if (test_mode) begin
+      axil_seen = 1'b0;
+    end
     if (axil_seen && !axil_clk_out && (phase < clk_period_ns - 0.01 || phase > clk_period_ns + 0.01)) begin
       fail($sformatf("axil_clk_out high for %.3f ns", phase));
     end
@@ -232,7 +235,7 @@ module marlstone_tb;
     if (axil_clk_out) begin
       reset_in_low_phase = !rst_n;
     end
-    axil_seen = rst_n || axil_seen;
+    axil_seen = !test_mode && (rst_n || axil_seen);
     axil_edge_time = $realtime;
   end
 
@@ -333,12 +336,17 @@ module marlstone_tb;
     check_equal("IDCODE", idcode, IDCODE_VALUE);
   endtask
 
-  // Offer a good burst from the first cycle after a core reset while software
+  // Offer good bursts from the first cycle after a core reset while software
   // reads the reset values and sets the block up again
-  task automatic recover(input int id);
+  // Four bursts follow one another, so that every engine shows its state after the reset.
+  task automatic recover(input int first, input int count);
     bit aborted;
+    id_list_t ids;
+    for (int i = 0; i < 4; i++) begin
+      ids.push_back(first + random_range(0, count - 1));
+    end
     fork
-      source.send(id, GAP_NONE, aborted);
+      source.send_list(ids, GAP_NONE, aborted);
       begin
         expect_reset_values();
         configure(SETTINGS_A);
@@ -680,7 +688,7 @@ module marlstone_tb;
 
     note("rst_n alone after an odd number of TAP starts");
     core_reset();
-    recover(first + 12);
+    recover(first, 16);
     expect_no_bist("rst_n alone");
 
     note("trst_n alone");
@@ -696,7 +704,7 @@ module marlstone_tb;
     wait_bist_done(100000, done_cycle);
     expect_bist_pass();
     core_reset();
-    recover(first + 13);
+    recover(first, 16);
     expect_no_bist("rst_n with the TAP request high");
     tap_reset();
     expect_no_bist("trst_n with the TAP request high");
@@ -711,7 +719,7 @@ module marlstone_tb;
     end
     rst_n = 1'b1;
     note("rst_n released with the TAP request high");
-    recover(first + 14);
+    recover(first, 16);
     expect_no_bist("a refused request");
 
     note("TAP start after the refusal, with trst_n during the march");
@@ -763,7 +771,6 @@ module marlstone_tb;
     int count;
     bit aborted;
     logic [31:0] data;
-    logic [1:0] response;
     watchdog_cycles = 400000;
     first = add_case("static");
     void'(add_case("profiles"));
@@ -780,7 +787,7 @@ module marlstone_tb;
       end
     join
     sink.ready_mode = READY_HIGH;
-    recover(first + random_range(0, count - 1));
+    recover(first, count);
 
     note("trst_n alone during an IDCODE scan in mid-traffic");
     fork
@@ -817,33 +824,44 @@ module marlstone_tb;
       end
     join
     sink.ready_mode = READY_HIGH;
-    recover(first + random_range(0, count - 1));
+    recover(first, count);
 
     // Sweep over the access and the crossing of its result into the other clock
     for (int kind = 0; kind < 2; kind++) begin
-      if (kind == 0) begin
-        reg_write(REG_CONTROL, 0);
-      end
       for (int offset = 0; offset < (kind == 0 ? 10 : 8); offset++) begin
-        note($sformatf("rst_n in clk cycle %0d of a register %s", offset, kind == 0 ? "write" : "read"));
+        note($sformatf("rst_n in clk cycle %0d of a register %s, with bursts in flight", offset,
+                       kind == 0 ? "write" : "read"));
+        sink.ready_mode = READY_RANDOM;
         fork
-          if (kind == 0) begin
-            axil.write(REG_CONTROL, CONTROL_ENABLE, response, aborted);
-          end else begin
-            axil.read(REG_ACCEPTED, data, response, aborted);
-          end
+          random_traffic(first, count);
           begin
-            @(posedge axil_clk_out);
-            wait_cycles(offset);
-            core_reset();
+            wait_cycles(random_range(300, 6000));
+            sweep_access(kind, offset);
           end
         join
-        recover(first + random_range(0, count - 1));
-        if (kind == 0) begin
-          reg_write(REG_CONTROL, 0);
-        end
+        sink.ready_mode = READY_HIGH;
+        recover(first, count);
       end
     end
+  endtask
+
+  // Assert rst_n in a chosen clk cycle of a register access
+  task automatic sweep_access(input int kind, input int offset);
+    bit aborted;
+    logic [31:0] data;
+    logic [1:0] response;
+    fork
+      if (kind == 0) begin
+        axil.write(REG_SETTINGS, SETTINGS_B, response, aborted);
+      end else begin
+        axil.read(REG_ACCEPTED, data, response, aborted);
+      end
+      begin
+        @(posedge axil_clk_out);
+        wait_cycles(offset);
+        core_reset();
+      end
+    join
   endtask
 
   task automatic run_backpressure();
@@ -909,6 +927,7 @@ module marlstone_tb;
     logic [3:0] captured;
     logic [1:0] response;
     bit aborted;
+    int first;
     watchdog_cycles = 30000;
 
     note("reset values");
@@ -960,18 +979,23 @@ module marlstone_tb;
     note("byte strobes and ignored address bits");
     reg_write(REG_TSC0 + 8'h4, 0);
     axil.write_ordered(REG_TSC0 + 8'h4, 32'hFFFF_FFFF, 4'b0101, 0, 1'b0, response, aborted);
+    check_equal("write answer", 32'(response), 32'(RESP_OKAY));
     reg_expect(REG_TSC0 + 8'h4, 32'h0077_0077, "TSC1 after strobes 0101");
     axil.write_ordered(REG_TSC0 + 8'h4, 32'h1111_1111, 4'b1010, 0, 1'b0, response, aborted);
+    check_equal("write answer", 32'(response), 32'(RESP_OKAY));
     reg_expect(REG_TSC0 + 8'h4, 32'h1177_1177, "TSC1 after strobes 1010");
     axil.write_ordered(REG_SETTINGS, 32'h0000_0303, 4'b0010, 0, 1'b0, response, aborted);
+    check_equal("write answer", 32'(response), 32'(RESP_OKAY));
     reg_expect(REG_SETTINGS, 32'h0000_0305, "SETTINGS after strobe 0010");
     reg_write(REG_SETTINGS + 8'h3, 32'h0000_0102);
     reg_expect(REG_SETTINGS + 8'h1, 32'h0000_0102, "SETTINGS through 0x0F and 0x0D");
 
     note("address before data and data before address");
     axil.write_ordered(REG_TSC0 + 8'h8, 32'h0000_3456, 4'hF, 3, 1'b0, response, aborted);
+    check_equal("write answer", 32'(response), 32'(RESP_OKAY));
     reg_expect(REG_TSC0 + 8'h8, 32'h0000_3456, "TSC2 written address first");
     axil.write_ordered(REG_TSC0 + 8'h8, 32'h0000_6543, 4'hF, 3, 1'b1, response, aborted);
+    check_equal("write answer", 32'(response), 32'(RESP_OKAY));
     reg_expect(REG_TSC0 + 8'h8, 32'h0000_6543, "TSC2 written data first");
 
     note("read and write of one register in the same cycle");
@@ -1015,6 +1039,44 @@ module marlstone_tb;
     jtag.scan_ir(4'b1111, captured);
     tap_reset();
     check_idcode();
+
+    note("test mode with the divider bypassed");
+    assert_core_reset();
+    wait_cycles(8);
+    test_mode = 1'b1;
+    axil_low_ns = clk_period_ns / 2.0;
+    wait_cycles(2);
+    rst_n = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      @(posedge clk);
+      #(DRIVE_NS);
+      if (axil_clk_out !== 1'b1) begin
+        fail("axil_clk_out does not follow clk in test mode");
+      end
+      @(negedge clk);
+      #(DRIVE_NS);
+      if (axil_clk_out !== 1'b0) begin
+        fail("axil_clk_out does not follow clk in test mode");
+      end
+    end
+    reg_expect(REG_ID, ID_VALUE, "ID in test mode");
+    reg_expect(REG_SETTINGS, SETTINGS_RESET, "SETTINGS after reset in test mode");
+    reg_write(REG_SETTINGS, 32'h0000_0A05);
+    reg_expect(REG_SETTINGS, 32'h0000_0A05, "SETTINGS in test mode");
+    first = add_case("static");
+    configure(SETTINGS_A);
+    source.send_list(id_range(first, 4), GAP_NONE, aborted);
+    wait_drained(12000);
+
+    note("back to functional mode");
+    assert_core_reset();
+    wait_cycles(8);
+    test_mode = 1'b0;
+    axil_low_ns = clk_period_ns;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    expect_reset_values();
+    reg_expect(REG_ID, ID_VALUE, "ID");
   endtask
 
   // Send the profile bursts four times, one burst later each time, so that
@@ -1022,17 +1084,20 @@ module marlstone_tb;
   task automatic run_channels();
     int rail;
     int profiles;
+    int static_bursts;
     bit aborted;
     id_list_t ids;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 140000;
     rail = add_case("rail");
     profiles = add_case("profiles");
+    static_bursts = add_case("static");
     configure(SETTINGS_A);
 
     for (int round = 0; round < 4; round++) begin
       ids = {ids, id_range(profiles, 8), id_range(rail + round, round < 3 ? 1 : 5)};
     end
-    note($sformatf("%0d rail and profile bursts at the cases' spacing", ids.size()));
+    ids = {ids, id_range(static_bursts, 8)};
+    note($sformatf("%0d rail, profile and static bursts at the cases' spacing", ids.size()));
     source.send_list(ids, GAP_CASE, aborted);
     wait_drained(15000);
     expect_counts(ids.size(), 0);
@@ -1042,6 +1107,7 @@ module marlstone_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
+    axil_low_ns = clk_period_ns;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";

@@ -11,7 +11,7 @@ partition (`engine`) do the equalization under a top level (`marlstone`)
 that dispatches bursts, collects LLRs, and holds the AXI4-Lite registers,
 memory BIST and a JTAG TAP.
 
-![Placed top level](runs/images/marlstone_placed.png)
+<img src="runs/images/marlstone_placed.png" alt="Placed top level" width="300">
 
 **Status: not signed off.** The design is at the trial-netlist stage: the RTL,
 testbench, constraints and both levels through placement. Clock trees,
