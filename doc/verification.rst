@@ -233,8 +233,8 @@ Not tested
 
 * ``DROPPED`` saturating at 65,535 and ``ACCEPTED`` wrapping, which need more
   bursts than a run can afford.
-* Scan shift (``scan_enable`` is held at 0), which the scan shift simulation
-  covers on the netlists.
+* Scan shift (``scan_enable`` is held at 0). It is left to a scan shift
+  simulation on the final netlists, which is not written yet.
 * A BIST that finds a fault, because the memory models cannot be made to
   fail from the ports.
 * ``tck`` faster or slower than 50 ns, and ``clk`` periods other than the one
