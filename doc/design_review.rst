@@ -9,7 +9,11 @@ and the requirements. The change of the DFSE schedule, which runs two passes
 side by side, was reviewed in the same way by a reviewer who had no part in
 it, and its findings are A1 to A4. The last column names the testbench run (``+test=``)
 or flow run that covers the case. Testbench runs are listed in the
-verification document.
+verification document. At the trial-netlist stage the testbench runs and the
+model report have been run. Sign-off timing has been run only on placed
+databases with ideal clocks, and the flat timing across the hierarchy, the
+scan shift simulation and the BIST simulation on final netlists are not
+written or run yet.
 
 Findings
 --------
