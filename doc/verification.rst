@@ -161,7 +161,10 @@ choices of the runs that make any. ``+period_ns`` sets the ``clk`` period,
        the stream, with a ``rail`` burst between the rounds, the rest of
        ``rail`` and then ``static`` at the end, all at the cases' own spacing
        (``static`` holds ``s_axis_tvalid`` low inside some bursts). Every
-       profile is equalized by every engine.
+       profile is equalized by every engine. The eleven ``offsets`` bursts
+       then follow four times back to back. Each has one tap alone, or tap 0
+       with an equal partner, so the forward and backward offsets take every
+       value from 0 to 5.
      - R1, R2, R9, S2
      -
 
@@ -205,8 +208,8 @@ run                         time    result   figure
 ``backpressure +seed=1``    0.8 s   pass
 ``backpressure +seed=2``    1.2 s   pass
 ``regs_tap``                0.2 s   pass
-``channels``                1.4 s   pass
-total                       16.0 s
+``channels``                2.0 s   pass
+total                       16.6 s
 ==========================  ======  =======  ============================
 
 The ``carriers`` figure equals the offered rate of the ``workload`` case,

@@ -43,7 +43,10 @@ def fixed_taps(rng, powers):
 
 
 def channel_taps(rng, profile):
-    """Return taps of shape (antenna, beat, tap) for one burst."""
+    """Return taps of shape (antenna, beat, tap) for one burst.
+
+    A profile is a name from PROFILES or a tuple of six fixed tap powers.
+    """
     taps = np.zeros((ANTENNAS, BURST_BEATS, TAPS), dtype=np.complex128)
     rail_sign = rng.choice((-1.0, 1.0))
     for antenna in range(ANTENNAS):
@@ -61,6 +64,8 @@ def channel_taps(rng, profile):
             taps[antenna] = fixed_taps(rng, [decibels(-26), decibels(-23), decibels(-20), decibels(-20), decibels(-2), 1])
         elif profile == "equal":
             taps[antenna] = fixed_taps(rng, [1, 0, 0, 1, 0, 0])
+        elif isinstance(profile, tuple):
+            taps[antenna] = fixed_taps(rng, list(profile))
         else:
             raise ValueError("unknown profile %s" % profile)
     return taps

@@ -98,6 +98,20 @@ def profiles_case():
     return stream.beats
 
 
+# Tap powers of the offsets case: one tap alone at each index, then tap 0 with
+# an equal partner at each later index
+OFFSET_POWERS = tuple(tuple(float(tap == index) for tap in range(6)) for index in range(6)) \
+    + tuple(tuple(float(tap in (0, index)) for tap in range(6)) for index in range(1, 6))
+
+
+def offsets_case():
+    stream = Stream("offsets")
+    for powers in OFFSET_POWERS:
+        carrier, timeslot = stream.random_slot()
+        stream.burst(powers, carrier, timeslot, gap=int(stream.rng.integers(0, 40)))
+    return stream.beats
+
+
 def malformed_case():
     stream = Stream("malformed")
 
@@ -176,6 +190,7 @@ def main():
         ("malformed", malformed_case),
         ("workload", workload_case),
         ("latency", latency_case),
+        ("offsets", offsets_case),
     )
     for name, build in cases:
         beats = build()

@@ -5,8 +5,8 @@ package bench_pkg;
   localparam int BURST_BEATS = 150;
   localparam int BURST_WORDS = 70;
   localparam int CARRIERS = 40;
-  localparam int MAX_BEATS = 4096;
-  localparam int MAX_WORDS = 2048;
+  localparam int MAX_BEATS = 8192;
+  localparam int MAX_WORDS = 4096;
   localparam int MAX_BURSTS = 64;
   localparam int MAX_ERRORS = 10;
 

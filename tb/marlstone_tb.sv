@@ -1085,12 +1085,15 @@ module marlstone_tb;
     int rail;
     int profiles;
     int static_bursts;
+    int offsets;
+    int sent;
     bit aborted;
     id_list_t ids;
-    watchdog_cycles = 140000;
+    watchdog_cycles = 240000;
     rail = add_case("rail");
     profiles = add_case("profiles");
     static_bursts = add_case("static");
+    offsets = add_case("offsets");
     configure(SETTINGS_A);
 
     for (int round = 0; round < 4; round++) begin
@@ -1101,6 +1104,17 @@ module marlstone_tb;
     source.send_list(ids, GAP_CASE, aborted);
     wait_drained(15000);
     expect_counts(ids.size(), 0);
+    sent = ids.size();
+
+    // Eleven offsets bursts a round, so that each lands on the next engine but one
+    ids = {};
+    for (int round = 0; round < 4; round++) begin
+      ids = {ids, id_range(offsets, 11)};
+    end
+    note($sformatf("%0d bursts with one or two taps, every offset from 0 to 5", ids.size()));
+    source.send_list(ids, GAP_CASE, aborted);
+    wait_drained(15000);
+    expect_counts(sent + ids.size(), 0);
   endtask
 
   // Main
