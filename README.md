@@ -57,8 +57,9 @@ The test command that continuous integration runs is
 
 which runs the model's self-test, the sign-off groups `lock`, `design`,
 `bench` and `mutants`, the engine's flow through placement with its
-floorplan and scan check, and `signoff run --early` on both levels. Other
-targets are listed by `make help`.
+floorplan and scan check, and `signoff run --early` on both levels. It took
+13 min 40 s on a clean checkout with 15 cores. Other targets are listed by
+`make help`.
 
 ## Layout of the repository
 
