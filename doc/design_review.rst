@@ -219,8 +219,10 @@ Findings
        ``stall`` rose, while the shell's output queue allows one, and it did
        not check that pass 2 arrives in burst order after all of pass 1.
      - minor
-     - Open: the unit test is to report the second pulse and check the
-       order. The current core gives at most one pulse and keeps the order.
+     - The unit test now reports a second pulse and checks the order of
+       the inward passes. Each new check failed on a deliberately wrong
+       copy of the test, and the core passed at every lane count from 2 to
+       8 with 30% stall.
      - ``tests/dfse/run`` at every lane count
    * - A4
      - Under the new schedule three lanes take 6,030 cycles a burst, which

@@ -276,9 +276,11 @@ The unit testbench ``dfse_tb`` drives the core alone, with the sample buffer
 modelled as an array with the port's two-cycle latency. It compares every
 triple of every pass with the reference model, bit for bit, and checks that
 each pass symbol arrives exactly once, that the pulses are at least four
-cycles apart, that at most two pulses follow a rise of ``stall``, that the
-sample reads stay in the burst's half, that the offsets match the model and
-that every burst takes the same number of cycles. You run it with
+cycles apart, that at most one pulse follows a rise of ``stall``, that
+pass 2 arrives in burst order after every pass 1 triple and pass 4 after
+every pass 3 triple, that the sample reads stay in the burst's half, that the
+offsets match the model and that every burst takes the same number of
+cycles. You run it with
 ``tests/dfse/run``, which prints one line per burst and ends with PASS or
 FAIL.
 

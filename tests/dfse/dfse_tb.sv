@@ -71,6 +71,7 @@ module dfse_tb;
   logic [39:0] vectors [RECORD * MAXIMUM_BURSTS];
   logic [23:0] expected [4][BEATS];
   bit          seen [4][BEATS];
+  int          inward_last = 2;
   int          errors = 0;
   int          received = 0;
   int          stall_percent = 0;
@@ -120,8 +121,23 @@ module dfse_tb;
       last_pulse <= cycle;
       if (cycle - last_pulse < 4)
         report($sformatf("llr_valid pulses %0d cycles apart", cycle - last_pulse));
-      if (stall && pulses_in_stall >= 2)
-        report("third llr_valid pulse after stall rose");
+      if (stall && pulses_in_stall >= 1)
+        report("second llr_valid pulse after stall rose");
+
+      // Pass 2 must come in burst order, after all of pass 1, and pass 4 after all of pass 3
+      if (llr_pass == 2'd1) begin
+        if (int'(llr_symbol) != inward_last + 1)
+          report($sformatf("pass 2 symbol %0d after symbol %0d", llr_symbol, inward_last));
+        inward_last = llr_symbol;
+      end
+      if (llr_pass == 2'd1 || llr_pass == 2'd3) begin
+        for (int symbol = 3; symbol < BEATS - 5; symbol++) begin
+          if ((symbol <= 60 || symbol >= 87) && symbol <= 144
+              && !seen[llr_pass - 2'd1][symbol] && ((llr_pass == 2'd1) == (symbol <= 60)))
+            report($sformatf("pass %0d symbol %0d before pass %0d symbol %0d", llr_pass + 1, llr_symbol,
+                             llr_pass, symbol));
+        end
+      end
       if (llr_symbol >= 8'(BEATS))
         report($sformatf("pass %0d symbol %0d out of range", llr_pass + 1, llr_symbol));
       else if (seen[llr_pass][llr_symbol])
@@ -172,6 +188,7 @@ module dfse_tb;
         memory[256 * header[12] + beat] = vectors[base + 1 + beat][31:0];
       foreach (seen[pass, symbol])
         seen[pass][symbol] = 1'b0;
+      inward_last = 2;
       for (int entry = 0; entry < TRIPLES; entry++)
         expected[vectors[base + 1 + BEATS + entry][33:32]][vectors[base + 1 + BEATS + entry][31:24]]
           = vectors[base + 1 + BEATS + entry][23:0];
