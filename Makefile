@@ -5,7 +5,7 @@ PYTHON ?= python3
 THREADS ?= 4
 export TMPDIR ?= /tmp
 
-.PHONY: all model model-test bench mutants ci ci-flow clean help
+.PHONY: all model model-test bench mutants ci ci-flow signoff signoff-engine signoff-marlstone own-checks clean help
 
 all: model bench
 
@@ -32,8 +32,9 @@ bench:
 	signoff run signoff/engine.toml -j $(THREADS) --only lock,design,bench --out build/signoff/engine.bench
 	signoff run signoff/marlstone.toml -j $(THREADS) --only lock,design,bench --out build/signoff/marlstone.bench
 
+# Mutants and RTL coverage, over every module at the top
 mutants:
-	signoff run signoff/marlstone.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/marlstone.mutants
+	signoff run signoff/marlstone.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/marlstone.mutants
 
 # Engine to placement, its floorplan and scan check, and the early sign-off of both levels
 ci-flow:
@@ -61,8 +62,29 @@ ci:
 	tail -n 20 build/ci/flow.log; \
 	exit $$status
 
+# Both levels from the sources to the filled GDS, the full sign-off of each, then the
+# project's own checks. A failing step does not stop the rest, and the summary lists each.
+signoff:
+	@mkdir -p build/logs
+	@status=0; \
+	for step in engine-gds engine-abstract signoff-engine marlstone-gds signoff-marlstone own-checks; do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step > build/logs/$$step.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	  echo "$$result $$step" | tee -a build/logs/summary.new; \
+	  grep -h "^SIGNOFF " build/logs/$$step.log || true; \
+	done; \
+	mv build/logs/summary.new build/logs/summary.txt; \
+	exit $$status
+
+signoff-engine:
+	signoff run signoff/engine.toml -j $(THREADS)
+
+signoff-marlstone:
+	signoff run signoff/marlstone.toml -j $(THREADS)
+
 -include flow/engine.mk
 -include flow/marlstone.mk
+-include flow/metrics.mk
 
 clean:
 	rm -rf build/*

@@ -1,6 +1,10 @@
 # Engine constraints
 
-# The mode files may set the period and hold test controls before sourcing this file
+# The mode files name their mode, and may set the period and hold test controls, before
+# sourcing this file. The flow reads it alone, with test_mode and scan_enable free.
+if {![info exists mode]} {
+  set mode flow
+}
 if {![info exists clock_period]} {
   set clock_period 8.547
 }
@@ -41,3 +45,11 @@ set_input_delay {*}$outside -max $budget [concat $west_inputs $east_inputs]
 set_input_delay {*}$outside -min 0.0 [concat $west_inputs $east_inputs]
 set_output_delay {*}$outside -max $budget [concat $west_outputs $east_outputs]
 set_output_delay {*}$outside -min 0.0 [concat $west_outputs $east_outputs]
+
+# Test controls in the flow
+# test_mode and scan_enable change only at the tester's pace, and shift times them at 40 ns.
+# At the functional period their 60% budget would leave 3.4 ns to reach every scan flop and
+# clock gate, so the flow gives them the whole period instead and keeps their hold checks.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0.0 [get_ports {test_mode scan_enable}]
+}

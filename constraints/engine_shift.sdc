@@ -1,5 +1,6 @@
 # Engine constraints, scan shift
 
+set mode shift
 set clock_period 40.0
 
 # The tester holds test_mode at 1 through shift and capture, and scan_enable stays free

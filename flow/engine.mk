@@ -9,7 +9,8 @@ ENGINE_BUILD ?= $(ENGINE_ROOT)/build/engine
 ENGINE_OUT = $(ENGINE_BUILD)/out
 ENGINE_KEYS = $(ENGINE_BUILD)/keys
 ENGINE_RESULTS = $(ENGINE_BUILD)/results/ihp-sg13g2/engine/base
-ENGINE_CORES ?= 4
+# Runs repeat exactly only at the same thread count, so it stays pinned
+ENGINE_CORES ?= 8
 ENGINE_PYTHON ?= python3
 
 ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -23,23 +24,31 @@ ENGINE_SYNTH_INPUTS = $(sort $(wildcard $(ENGINE_ROOT)/rtl/common/*.sv $(ENGINE_
 ENGINE_PLAN_INPUTS = $(ENGINE_ROOT)/scripts/floorplan.py $(ENGINE_ROOT)/flow/engine/floorplan.toml
 ENGINE_FLOORPLAN_INPUTS = $(ENGINE_ROOT)/flow/engine/pdn.tcl \
   $(addprefix $(ENGINE_ROOT)/flow/common/,scan_common.tcl scan_replace.tcl make_tracks.tcl fastroute.tcl)
-ENGINE_PLACE_INPUTS = $(ENGINE_ROOT)/flow/common/scan_stitch.tcl $(ENGINE_ROOT)/flow/common/place_repair.tcl
+ENGINE_PLACE_INPUTS = $(addprefix $(ENGINE_ROOT)/flow/common/,scan_stitch.tcl place_repair.tcl buffer_chains.tcl \
+  spares.tcl free_sites.tcl)
+ENGINE_CTS_INPUTS = $(ENGINE_ROOT)/flow/common/post_cts.tcl
+ENGINE_ROUTE_INPUTS = $(addprefix $(ENGINE_ROOT)/flow/common/,route_settings.tcl decap.tcl)
+ENGINE_FILL_INPUTS = $(ENGINE_ROOT)/flow/common/fill.py
 
-# Views for the top, from the latest engine database
-ENGINE_ABSTRACT_SOURCE ?= $(ENGINE_OUT)/placed.odb
-ENGINE_ABSTRACT_SPEF ?= $(basename $(ENGINE_ABSTRACT_SOURCE)).spef
+# Views for the top, from the routed engine unless told otherwise
+ENGINE_ABSTRACT_SOURCE ?= $(ENGINE_OUT)/final.odb
 ENGINE_VIEWS = $(ENGINE_OUT)/engine.lef $(foreach corner,slow typ fast,$(ENGINE_OUT)/engine_$(corner).lib)
 ENGINE_VIEW_INPUTS = $(ENGINE_ROOT)/flow/engine/write_views.tcl \
   $(addprefix $(ENGINE_ROOT)/constraints/,engine.sdc engine_func.sdc)
 engine_view = cd $(ENGINE_ROOT) && ENGINE_VIEW=$(1) ENGINE_VIEW_FILE=$(2) ENGINE_ABSTRACT_SOURCE=$(ENGINE_ABSTRACT_SOURCE) \
-  ENGINE_ABSTRACT_SPEF=$(ENGINE_ABSTRACT_SPEF) openroad -no_init -threads $(ENGINE_CORES) -exit flow/engine/write_views.tcl
+  openroad -no_init -threads $(ENGINE_CORES) -exit flow/engine/write_views.tcl
 
-.PHONY: engine-always engine-synth engine-floorplan engine-place engine-check engine-check-test engine-timing \
+.PHONY: engine-always engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-gds \
+  engine-check engine-check-test engine-timing \
   engine-image engine-early engine-abstract engine-abstract-test engine-clean
 
 engine-synth: $(ENGINE_OUT)/synth.v
 engine-floorplan: $(ENGINE_OUT)/floorplan.odb
 engine-place: $(ENGINE_OUT)/placed.odb
+engine-cts: $(ENGINE_OUT)/cts.odb
+engine-route: $(ENGINE_OUT)/routed.odb
+engine-final: $(ENGINE_OUT)/final.odb
+engine-gds: $(ENGINE_OUT)/final.gds
 engine-abstract: $(ENGINE_VIEWS)
 
 # Write a stage's key from its inputs, keeping the old file when nothing changed
@@ -61,10 +70,19 @@ $(ENGINE_KEYS)/floorplan.key: $(ENGINE_KEYS)/plan.key engine-always
 $(ENGINE_KEYS)/place.key: $(ENGINE_KEYS)/floorplan.key engine-always
 	$(call engine_key,$< $(ENGINE_PLACE_INPUTS))
 
+$(ENGINE_KEYS)/cts.key: $(ENGINE_KEYS)/place.key engine-always
+	$(call engine_key,$< $(ENGINE_CTS_INPUTS))
+
+$(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/cts.key engine-always
+	$(call engine_key,$< $(ENGINE_ROUTE_INPUTS))
+
+$(ENGINE_KEYS)/fill.key: $(ENGINE_KEYS)/route.key engine-always
+	$(call engine_key,$< $(ENGINE_FILL_INPUTS))
+
 # The views follow whatever database the source names, and never rebuild it
 $(ENGINE_KEYS)/abstract.key: engine-always
 	@test -f $(ENGINE_ABSTRACT_SOURCE) || { echo "engine: no $(ENGINE_ABSTRACT_SOURCE) for the views"; exit 1; }
-	$(call engine_key,$(ENGINE_ABSTRACT_SOURCE) $(wildcard $(ENGINE_ABSTRACT_SPEF)) $(ENGINE_VIEW_INPUTS))
+	$(call engine_key,$(ENGINE_ABSTRACT_SOURCE) $(ENGINE_VIEW_INPUTS))
 
 # Synthesis
 $(ENGINE_OUT)/synth.v: $(ENGINE_KEYS)/synth.key
@@ -99,6 +117,40 @@ $(ENGINE_OUT)/placed.odb: $(ENGINE_KEYS)/place.key $(ENGINE_OUT)/floorplan.odb
 	$(ENGINE_ORFS) place
 	cp $(ENGINE_RESULTS)/3_place.odb $@
 	cp $(ENGINE_RESULTS)/3_place.sdc $(ENGINE_OUT)/placed.sdc
+
+# Clock tree and the repair that follows it
+$(ENGINE_OUT)/cts.odb: $(ENGINE_KEYS)/cts.key $(ENGINE_OUT)/placed.odb
+	@echo "engine: clock tree"
+	rm -f $@
+	$(ENGINE_ORFS) clean_cts
+	$(ENGINE_ORFS) cts
+	cp $(ENGINE_RESULTS)/4_cts.odb $@
+
+# Global routing with repair, decap, detailed routing with antenna repair, fill cells
+$(ENGINE_OUT)/routed.odb: $(ENGINE_KEYS)/route.key $(ENGINE_OUT)/cts.odb
+	@echo "engine: routing"
+	rm -f $@
+	$(ENGINE_ORFS) clean_route
+	$(ENGINE_ORFS) route
+	cp $(ENGINE_RESULTS)/5_route.odb $@
+
+# Final database, netlist, constraints and the unfilled GDS
+$(ENGINE_OUT)/final.odb: $(ENGINE_OUT)/routed.odb
+	@echo "engine: final report and GDS"
+	rm -f $@
+	$(ENGINE_ORFS) clean_finish
+	$(ENGINE_ORFS) finish
+	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_OUT)/final.v
+	cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_OUT)/final.sdc
+	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_OUT)/unfilled.gds
+	cp $(ENGINE_RESULTS)/6_final.odb $@
+
+# The kit's fill on every layer, added to the GDS alone
+$(ENGINE_OUT)/final.gds: $(ENGINE_KEYS)/fill.key $(ENGINE_OUT)/final.odb
+	@echo "engine: fill"
+	rm -f $@
+	klayout -b -r $(ENGINE_ROOT)/flow/common/fill.py -rd input=$(ENGINE_OUT)/unfilled.gds -rd output=$@ \
+	  -rd level=engine > $(ENGINE_BUILD)/fill.log 2>&1 || { tail -20 $(ENGINE_BUILD)/fill.log; rm -f $@; exit 1; }
 
 # Abstract LEF, obstructed up to TopMetal1, with the supply pins there
 $(ENGINE_OUT)/engine.lef: $(ENGINE_KEYS)/abstract.key

@@ -8,7 +8,8 @@ TOP_BUILD ?= $(TOP_ROOT)/build/marlstone
 TOP_OUT = $(TOP_BUILD)/out
 TOP_KEYS = $(TOP_BUILD)/keys
 TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/marlstone/base
-TOP_CORES ?= 4
+# Runs repeat exactly only at the same thread count, so it stays pinned
+TOP_CORES ?= 8
 TOP_PYTHON ?= python3
 
 # The engine's views, from its own flow
@@ -29,15 +30,25 @@ TOP_PLAN_INPUTS = $(TOP_ROOT)/scripts/floorplan_top.py $(TOP_ROOT)/flow/marlston
   $(wildcard $(TOP_ENGINE_VIEWS)/engine_*.lib)
 TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_ROOT)/flow/marlstone/,macros.tcl zones.tcl rows.tcl pdn.tcl scan_replace.tcl) \
   $(addprefix $(TOP_ROOT)/flow/common/,scan_common.tcl make_tracks.tcl fastroute.tcl)
-TOP_PLACE_INPUTS = $(addprefix $(TOP_ROOT)/flow/marlstone/,scan_stitch.tcl release_zones.tcl) $(TOP_ROOT)/flow/common/place_repair.tcl
+TOP_PLACE_INPUTS = $(addprefix $(TOP_ROOT)/flow/marlstone/,scan_stitch.tcl release_zones.tcl place_repair.tcl) \
+  $(addprefix $(TOP_ROOT)/flow/common/,place_repair.tcl buffer_chains.tcl spares.tcl free_sites.tcl decap.tcl)
+TOP_CTS_INPUTS = $(TOP_ROOT)/flow/common/post_cts.tcl $(TOP_ROOT)/flow/marlstone/pre_cts.tcl
+TOP_ROUTE_INPUTS = $(addprefix $(TOP_ROOT)/flow/common/,route_settings.tcl decap.tcl)
+TOP_FINAL_INPUTS = $(wildcard $(TOP_ENGINE_VIEWS)/final.gds)
+TOP_FILL_INPUTS = $(TOP_ROOT)/flow/common/fill.py
 
-.PHONY: marlstone-always marlstone-synth marlstone-plan marlstone-floorplan marlstone-place \
+.PHONY: marlstone-always marlstone-synth marlstone-plan marlstone-floorplan marlstone-place marlstone-cts \
+  marlstone-route marlstone-final marlstone-gds \
   marlstone-plan-test marlstone-timing marlstone-image marlstone-taps marlstone-early marlstone-clean
 
 marlstone-synth: $(TOP_OUT)/synth.v
 marlstone-plan: $(TOP_BUILD)/floorplan/floorplan.mk
 marlstone-floorplan: $(TOP_OUT)/floorplan.odb
 marlstone-place: $(TOP_OUT)/placed.odb
+marlstone-cts: $(TOP_OUT)/cts.odb
+marlstone-route: $(TOP_OUT)/routed.odb
+marlstone-final: $(TOP_OUT)/final.odb
+marlstone-gds: $(TOP_OUT)/final.gds
 
 # Write a stage's key from its inputs, keeping the old file when nothing changed
 define marlstone_key
@@ -57,6 +68,19 @@ $(TOP_KEYS)/floorplan.key: $(TOP_KEYS)/plan.key marlstone-always
 
 $(TOP_KEYS)/place.key: $(TOP_KEYS)/floorplan.key marlstone-always
 	$(call marlstone_key,$< $(TOP_PLACE_INPUTS))
+
+$(TOP_KEYS)/cts.key: $(TOP_KEYS)/place.key marlstone-always
+	$(call marlstone_key,$< $(TOP_CTS_INPUTS))
+
+$(TOP_KEYS)/route.key: $(TOP_KEYS)/cts.key marlstone-always
+	$(call marlstone_key,$< $(TOP_ROUTE_INPUTS))
+
+# The merged GDS follows the engine's
+$(TOP_KEYS)/final.key: $(TOP_KEYS)/route.key marlstone-always
+	$(call marlstone_key,$< $(TOP_FINAL_INPUTS))
+
+$(TOP_KEYS)/fill.key: $(TOP_KEYS)/final.key marlstone-always
+	$(call marlstone_key,$< $(TOP_FILL_INPUTS))
 
 # Synthesis, with the engine as a black box that has only its ports
 $(TOP_OUT)/synth.v: $(TOP_KEYS)/synth.key
@@ -89,6 +113,41 @@ $(TOP_OUT)/placed.odb: $(TOP_KEYS)/place.key $(TOP_OUT)/floorplan.odb
 	$(TOP_ORFS) place
 	cp $(TOP_RESULTS)/3_place.odb $@
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_OUT)/placed.sdc
+
+# Clock tree, which takes each engine's clock-pin latency from its timing view, and repair
+$(TOP_OUT)/cts.odb: $(TOP_KEYS)/cts.key $(TOP_OUT)/placed.odb
+	@echo "marlstone: clock tree"
+	rm -f $@
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) cts
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+# Global routing with repair, decap, detailed routing with antenna repair, fill cells
+$(TOP_OUT)/routed.odb: $(TOP_KEYS)/route.key $(TOP_OUT)/cts.odb
+	@echo "marlstone: routing"
+	rm -f $@
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) route
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+# Final database, netlist, constraints and the GDS merged with the engines' and memories'
+$(TOP_OUT)/final.odb: $(TOP_KEYS)/final.key $(TOP_OUT)/routed.odb
+	@echo "marlstone: final report and merged GDS"
+	rm -f $@
+	@test -f $(TOP_ENGINE_VIEWS)/final.gds || { echo "marlstone: no engine GDS in $(TOP_ENGINE_VIEWS)"; exit 1; }
+	$(TOP_ORFS) clean_finish
+	$(TOP_ORFS) finish
+	cp $(TOP_RESULTS)/6_final.v $(TOP_OUT)/final.v
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_OUT)/final.sdc
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/unfilled.gds
+	cp $(TOP_RESULTS)/6_final.odb $@
+
+# The kit's fill on every layer outside the engines, and TopMetal2 over them
+$(TOP_OUT)/final.gds: $(TOP_KEYS)/fill.key $(TOP_OUT)/final.odb
+	@echo "marlstone: fill"
+	rm -f $@
+	klayout -b -r $(TOP_ROOT)/flow/common/fill.py -rd input=$(TOP_OUT)/unfilled.gds -rd output=$@ \
+	  -rd level=marlstone > $(TOP_BUILD)/fill.log 2>&1 || { tail -20 $(TOP_BUILD)/fill.log; rm -f $@; exit 1; }
 
 # The planner must refuse side strips narrower than the targets allow
 marlstone-plan-test: $(TOP_OUT)/synth.v

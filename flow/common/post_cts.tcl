@@ -1,11 +1,19 @@
 # Timing repair after the clock tree
 
+source [file join [file dirname [info script]] buffer_chains.tcl]
+
 # Port budgets count from the registers' mean clock arrival, which exists only now,
 # so the constraints are read again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
+# Repair setup first, without the rebuffer chains, then hold
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+if {[::remove_buffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing_helper -setup -skip_buffering
+}
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

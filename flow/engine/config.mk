@@ -61,9 +61,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 0
 
 # Clock tree
-# The Liberty fanout limit of 8 holds on clock nets too
+# The Liberty fanout limit of 8 holds on clock nets too. A buffer every 100 um gave the
+# tree twelve levels and 3 ns of insertion delay, and sg13g2_buf_16 drives 200 um easily.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 
 # Repair after the tree, once the port budgets can follow it
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -71,5 +72,11 @@ export FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
-# Fill without decap
+# Global routing repair without rebuffer chains
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_settings.tcl
+
+# Decap before detailed routing, in the free sites of each 100 um tile
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/decap.tcl
+
+# Fill cells without decap, which is placed by tile before routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

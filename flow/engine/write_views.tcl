@@ -91,7 +91,8 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 puts "views: constraints/engine_func.sdc read, $skipped_drivers set_driving_cell left out"
 
-# Parasitics from the routing, or estimated from placement
+# Parasitics extracted from the routing, or estimated from placement
+# The kit has one set of extraction rules, which sign-off uses at every corner.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -101,12 +102,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 source $platform/setRC.tcl
 if {$routed} {
-  set spef $::env(ENGINE_ABSTRACT_SPEF)
-  if {![file exists $spef]} {
-    utl::error FLW 45 "$source is routed but has no parasitics in $spef"
-  }
-  read_spef $spef
-  puts "views: parasitics from $spef"
+  set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  extract_parasitics -ext_model_file $rules
+  puts "views: parasitics extracted from the routing with $rules"
 } else {
   estimate_parasitics -placement
   puts "views: $source is not routed, parasitics estimated from placement"

@@ -64,7 +64,7 @@ export SCAN_HEAD_INSTANCE = u_engine3
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/marlstone/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/marlstone/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/marlstone/release_zones.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/marlstone/place_repair.tcl
 
 # Placement
 # The cells are few for the area that the engine column leaves, so the placer spreads them
@@ -74,13 +74,23 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree and repair
+# The tree builder takes each engine's clock-pin insertion delay from the Liberty view's
+# clock-tree arcs, so that the engines' port registers and the top's stage registers are
+# balanced. sg13g2_buf_16 drives 200 um of clock wire between buffers.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/marlstone/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
-# Fill without decap
+# Global routing repair without rebuffer chains
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_settings.tcl
+
+# Decap before detailed routing, in the free sites of each 100 um tile
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/decap.tcl
+
+# Fill cells without decap, which is placed by tile before routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
