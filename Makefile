@@ -15,7 +15,8 @@ help:
 	@echo "make engine-place      engine flow up to detailed placement"
 	@echo "make marlstone-place   top flow up to detailed placement"
 	@echo "make ci                the checks that continuous integration runs"
-	@echo "make signoff           both levels to GDS and the full sign-off"
+	@echo "make signoff           both levels to GDS, the full sign-off and the own checks"
+	@echo "make own-checks        the project's own checks on the built levels, and their failing tests"
 
 # Reference model, generated ROMs and cases
 model:
@@ -82,9 +83,48 @@ signoff-engine:
 signoff-marlstone:
 	signoff run signoff/marlstone.toml -j $(THREADS)
 
+# The project's own checks of what the sign-off command does not measure, then the test that
+# shows each of them failing on a broken input
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+OWN_CHECKS = metrics-engine metrics-marlstone gatesim flat-timing density-engine density-marlstone
+OWN_TESTS = metrics-test gatesim-test flat-timing-test density-test
+
+own-checks:
+	@mkdir -p build/logs
+	@status=0; \
+	for check in $(OWN_CHECKS) $(OWN_TESTS); do \
+	  if $(MAKE) --no-print-directory $$check > build/logs/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	  echo "$$result $$check (build/logs/$$check.log)"; \
+	done; \
+	exit $$status
+
+# Each metal's density step between adjacent 100 um windows outside the memories. The engine
+# draws nothing on TopMetal2, which the top's straps and fill cover.
+density-engine:
+	@mkdir -p build/density
+	$(KLAYOUT_PYTHON) scripts/density_steps.py build/engine/out/final.gds --absent TopMetal2 --report build/density/engine.txt
+
+density-marlstone:
+	@mkdir -p build/density
+	$(KLAYOUT_PYTHON) scripts/density_steps.py build/marlstone/out/final.gds --report build/density/marlstone.txt
+
+# A solid Metal3 block in one window of the filled engine must fail the step check
+density-test:
+	@mkdir -p build/density
+	$(KLAYOUT_PYTHON) scripts/density_steps.py build/engine/out/final.gds --absent TopMetal2 --report build/density/test-base.txt
+	@echo "density: adding a solid Metal3 block, which must fail"
+	$(KLAYOUT_PYTHON) -c 'import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); top.shapes(layout.layer(30, 0)).insert(db.DBox(400, 300, 500, 400)); layout.write(sys.argv[2])' \
+	  build/engine/out/final.gds build/density/test-block.gds
+	@if $(KLAYOUT_PYTHON) scripts/density_steps.py build/density/test-block.gds --absent TopMetal2 --report build/density/test-block.txt \
+	  > build/density/test-block.log 2>&1; then echo "density: the step check passed a solid block"; exit 1; fi
+	@grep -i "Metal3" build/density/test-block.txt
+	@echo "density: the step check caught the solid block"
+
 -include flow/engine.mk
 -include flow/marlstone.mk
 -include flow/metrics.mk
+-include flow/gatesim.mk
+-include flow/flat.mk
 
 clean:
 	rm -rf build/*

@@ -26,7 +26,7 @@ ENGINE_FLOORPLAN_INPUTS = $(ENGINE_ROOT)/flow/engine/pdn.tcl \
   $(addprefix $(ENGINE_ROOT)/flow/common/,scan_common.tcl scan_replace.tcl make_tracks.tcl fastroute.tcl)
 ENGINE_PLACE_INPUTS = $(addprefix $(ENGINE_ROOT)/flow/common/,scan_stitch.tcl place_repair.tcl buffer_chains.tcl \
   spares.tcl free_sites.tcl)
-ENGINE_CTS_INPUTS = $(ENGINE_ROOT)/flow/common/post_cts.tcl
+ENGINE_CTS_INPUTS = $(addprefix $(ENGINE_ROOT)/flow/common/,post_cts.tcl clock_fanout.tcl)
 ENGINE_ROUTE_INPUTS = $(addprefix $(ENGINE_ROOT)/flow/common/,route_settings.tcl decap.tcl)
 ENGINE_FILL_INPUTS = $(ENGINE_ROOT)/flow/common/fill.py
 
@@ -145,12 +145,13 @@ $(ENGINE_OUT)/final.odb: $(ENGINE_OUT)/routed.odb
 	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_OUT)/unfilled.gds
 	cp $(ENGINE_RESULTS)/6_final.odb $@
 
-# The kit's fill on every layer, added to the GDS alone
+# The kit's fill on every layer up to TopMetal1, added to the GDS alone. TopMetal2 over the
+# engine belongs to the top, whose power straps cross it, so the engine leaves it empty.
 $(ENGINE_OUT)/final.gds: $(ENGINE_KEYS)/fill.key $(ENGINE_OUT)/final.odb
 	@echo "engine: fill"
 	rm -f $@
 	klayout -b -r $(ENGINE_ROOT)/flow/common/fill.py -rd input=$(ENGINE_OUT)/unfilled.gds -rd output=$@ \
-	  -rd level=engine > $(ENGINE_BUILD)/fill.log 2>&1 || { tail -20 $(ENGINE_BUILD)/fill.log; rm -f $@; exit 1; }
+	  -rd level=engine -rd skip=TopMetal2 > $(ENGINE_BUILD)/fill.log 2>&1 || { tail -20 $(ENGINE_BUILD)/fill.log; rm -f $@; exit 1; }
 
 # Abstract LEF, obstructed up to TopMetal1, with the supply pins there
 $(ENGINE_OUT)/engine.lef: $(ENGINE_KEYS)/abstract.key

@@ -36,8 +36,13 @@ define metrics_level
 	echo "metrics: $(1) PASS, reports in $(METRICS_REPORTS)/$(1)"
 endef
 
+# The floorplan's growth bound holds at placement. The finished engine also carries its clock
+# tree, the hold buffers of the fast corner and the spare groups, which the flow's own
+# figures put at 7 to 10 points more.
+METRICS_ENGINE_GROWTH ?= 0.15
+
 metrics-engine:
-	$(call metrics_level,engine,$(METRICS_ENGINE_DB),--targets $(METRICS_ENGINE_TARGETS))
+	$(call metrics_level,engine,$(METRICS_ENGINE_DB),--targets $(METRICS_ENGINE_TARGETS) --growth $(METRICS_ENGINE_GROWTH))
 
 metrics-marlstone:
 	$(call metrics_level,marlstone,$(METRICS_MARLSTONE_DB),--targets $(METRICS_MARLSTONE_TARGETS) \

@@ -255,39 +255,10 @@ def main():
     if "north-west" not in corners or "north-east" not in corners:
         fail("the north band needs a memory in each corner")
 
-    # Give a corner group the band below its memory and as much of the strip's top as its area
-    # needs, and the north group the band between the memories
-    band_bottom = round(core[3] - band_height, 3)
-    regions = []
-    for group in targets.get("group", []):
-        members = sorted(name for name, (module, _) in children.items() if module in group["modules"])
-        if not members:
-            fail(f"no instance of {group['modules']} for group {group['name']}")
-        area = sum(children[name][1] for name in members)
-        wanted = area / group["utilization"]
-        if group["corner"] == "north":
-            boxes = [(corners["north-west"][2], band_bottom, corners["north-east"][0], core[3])]
-            free = (boxes[0][2] - boxes[0][0]) * (boxes[0][3] - boxes[0][1])
-            if wanted > free:
-                fail(f"group {group['name']} needs {wanted:.0f} um2 between the memories, which leave {free:.0f}")
-        else:
-            keepout = corners[group["corner"]]
-            if group["corner"] == "north-west":
-                below = (core[0], band_bottom, keepout[2], keepout[1])
-                strip_x = (core[0], column_keepout[0])
-            else:
-                below = (keepout[0], band_bottom, core[2], keepout[1])
-                strip_x = (column_keepout[2], core[2])
-            below_area = (below[2] - below[0]) * (below[3] - below[1])
-            depth = snap_up(max(0.0, wanted - below_area) / (strip_x[1] - strip_x[0]), row)
-            if depth > engine_height / 2:
-                fail(f"group {group['name']} needs {depth} um of the strip beside u_engine0")
-            boxes = [below] + ([(strip_x[0], round(band_bottom - depth, 3), strip_x[1], band_bottom)] if depth else [])
-        regions.append((group["name"], members, boxes))
-        print(f"floorplan: group {group['name']}, {area:.0f} um2, in {boxes}")
-
     # Hold each register stage beside its engine's pins on that edge
     stages = targets["stages"]
+    stage_depth = {}
+    regions = []
     engine_pins = read_pins(next(lef for lef in args.lef if engines["master"] in read_lefs([lef])), engines["master"])
     for edge in ("west", "east"):
         heights = [y for x, y in engine_pins.values() if (x < engine_width / 2) == (edge == "west")]
@@ -303,7 +274,39 @@ def main():
             else:
                 box = (column_keepout[2], round(engine_y + low, 3), round(column_keepout[2] + depth, 3), round(engine_y + high, 3))
             regions.append((name, [name], [box]))
+        stage_depth[edge] = depth
         print(f"floorplan: {edge} stages {depth} um deep beside the engines' pins, {low:.1f} to {high:.1f} um up each engine")
+
+    # Give a corner group the band below its memory and as much of the strip's top as its area
+    # needs, beyond the lane of the register stages, and the north group the band between the
+    # memories
+    band_bottom = round(core[3] - band_height, 3)
+    for group in targets.get("group", []):
+        members = sorted(name for name, (module, _) in children.items() if module in group["modules"])
+        if not members:
+            fail(f"no instance of {group['modules']} for group {group['name']}")
+        area = sum(children[name][1] for name in members)
+        wanted = area / group["utilization"]
+        if group["corner"] == "north":
+            boxes = [(corners["north-west"][2], band_bottom, corners["north-east"][0], core[3])]
+            free = (boxes[0][2] - boxes[0][0]) * (boxes[0][3] - boxes[0][1])
+            if wanted > free:
+                fail(f"group {group['name']} needs {wanted:.0f} um2 between the memories, which leave {free:.0f}")
+        else:
+            keepout = corners[group["corner"]]
+            if group["corner"] == "north-west":
+                below = (core[0], band_bottom, keepout[2], keepout[1])
+                strip_x = (core[0], round(column_keepout[0] - stage_depth["west"] - stages["lane_gap"], 3))
+            else:
+                below = (keepout[0], band_bottom, core[2], keepout[1])
+                strip_x = (round(column_keepout[2] + stage_depth["east"] + stages["lane_gap"], 3), core[2])
+            below_area = (below[2] - below[0]) * (below[3] - below[1])
+            depth = snap_up(max(0.0, wanted - below_area) / (strip_x[1] - strip_x[0]), row)
+            if depth > engine_height / 2:
+                fail(f"group {group['name']} needs {depth} um of the strip beside u_engine0")
+            boxes = [below] + ([(strip_x[0], round(band_bottom - depth, 3), strip_x[1], band_bottom)] if depth else [])
+        regions.append((group["name"], members, boxes))
+        print(f"floorplan: group {group['name']}, {area:.0f} um2, in {boxes}")
 
     # Regions must not overlap, or the placer has no place for either
     boxes = [(name, box) for name, _, region in regions for box in region]

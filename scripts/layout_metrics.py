@@ -143,11 +143,11 @@ def utilization(args):
         target_source = args.plan
     if target is None:
         fail("utilization", f"no utilization target in {targets_path} and no --plan")
-    growth = targets.get("check", {}).get("utilization_growth")
-    growth_source = str(targets_path)
+    growth = args.growth
+    growth_source = "--growth"
     if growth is None:
-        growth = args.growth
-        growth_source = "--growth"
+        growth = targets.get("check", {}).get("utilization_growth")
+        growth_source = str(targets_path)
     if growth is None:
         fail("utilization", f"no [check] utilization_growth in {targets_path} and no --growth")
 
@@ -366,7 +366,7 @@ def main():
     sub = command("utilization", "core utilization against the level's target")
     sub.add_argument("--targets", required=True, help="the level's floorplan.toml")
     sub.add_argument("--plan", help="floorplan.txt of the plan, for a level whose targets hold no utilization")
-    sub.add_argument("--growth", type=float, help="growth bound for a level whose targets hold none")
+    sub.add_argument("--growth", type=float, help="growth bound over the target, before the targets' own")
     sub = command("decap", "decap area in every tile")
     sub.add_argument("--tile", type=float, default=100.0, help="tile edge in um")
     sub.add_argument("--ratio", type=float, default=0.05, help="decap over function cell area in each tile")

@@ -1,6 +1,13 @@
 # Timing repair after the clock tree
 
 source [file join [file dirname [info script]] buffer_chains.tcl]
+source [file join [file dirname [info script]] clock_fanout.tcl]
+
+# Keep every clock buffer within the fanout limit
+while {[::split_clock_fanout 8]} {
+}
+global_connect
+detailed_placement
 
 # Port budgets count from the registers' mean clock arrival, which exists only now,
 # so the constraints are read again before repair.

@@ -70,7 +70,12 @@ export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# Sign-off reads the slow corner with 1.12 times the extracted capacitance and the fast one
+# with 0.88 times, and its setup came out 0.5 ns below the flow's own report, hold 0.13 ns
+# below. The repairs aim past zero by these margins, and leave room on each pin's capacitance.
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.15
+export CAP_MARGIN = 20
 
 # Global routing repair without rebuffer chains
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_settings.tcl

@@ -92,7 +92,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         $cell setLocation {*}[$inst getLocation]
         $cell setPlacementStatus PLACED
       }
-      set previous_net [output_net $block $latch Q "scan_lockup_${chain}_$index"]
+      set previous_net [output_net $block $latch Q "scan_lockup_q_${chain}_$index"]
       incr latches
     }
     [$inst findITerm SCD] connect $previous_net
