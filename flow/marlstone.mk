@@ -33,7 +33,7 @@ TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_ROOT)/flow/marlstone/,macros.tcl zones.
 TOP_PLACE_INPUTS = $(addprefix $(TOP_ROOT)/flow/marlstone/,scan_stitch.tcl release_zones.tcl place_repair.tcl) \
   $(addprefix $(TOP_ROOT)/flow/common/,place_repair.tcl buffer_chains.tcl spares.tcl free_sites.tcl decap.tcl)
 TOP_CTS_INPUTS = $(TOP_ROOT)/flow/common/post_cts.tcl $(TOP_ROOT)/flow/common/clock_fanout.tcl $(TOP_ROOT)/flow/marlstone/pre_cts.tcl
-TOP_ROUTE_INPUTS = $(addprefix $(TOP_ROOT)/flow/common/,route_settings.tcl decap.tcl)
+TOP_ROUTE_INPUTS = $(addprefix $(TOP_ROOT)/flow/common/,route_settings.tcl decap.tcl) $(TOP_ROOT)/flow/marlstone/route_settings.tcl
 TOP_FINAL_INPUTS = $(wildcard $(TOP_ENGINE_VIEWS)/final.gds)
 TOP_FILL_INPUTS = $(TOP_ROOT)/flow/common/fill.py
 

@@ -87,7 +87,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # Global routing repair without rebuffer chains
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_settings.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/marlstone/route_settings.tcl
 
 # Decap before detailed routing, in the free sites of each 100 um tile
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/decap.tcl

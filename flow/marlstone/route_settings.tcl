@@ -1,0 +1,9 @@
+# Top global routing settings
+
+source [file join [file dirname [info script]] .. common route_settings.tcl]
+
+# Give the router more rounds, and let it hand the last few overflows beside engine 0's east
+# pins to the detailed router rather than stop. Its first routing left 10 of 2.7 million
+# resources over after 30 rounds, all between the engine's LLR pins, the stage lane and the
+# collector.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 100 -congestion_report_iter_step 20 -allow_congestion -verbose"
