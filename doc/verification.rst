@@ -236,9 +236,46 @@ Not tested
 
 * ``DROPPED`` saturating at 65,535 and ``ACCEPTED`` wrapping, which need more
   bursts than a run can afford.
-* Scan shift (``scan_enable`` is held at 0). It is left to a scan shift
-  simulation on the final netlists, which is not written yet.
-* A BIST that finds a fault, because the memory models cannot be made to
-  fail from the ports.
+* Scan shift (``scan_enable`` is held at 0) and a BIST that finds a fault,
+  because the memory models cannot be made to fail from the ports. Both are
+  covered by the gate-level simulations below.
 * ``tck`` faster or slower than 50 ns, and ``clk`` periods other than the one
   given by ``+period_ns``.
+
+Gate-level simulations
+----------------------
+
+Three simulations run on each level's final netlist with the kit's cell and
+memory models in Icarus Verilog (``scripts/gatesim.py``, ``make gatesim``).
+The runner gives every flip-flop and latch model a 0.05 ns output delay in
+its own copy of the models, because without it Icarus loses bits behind the
+zero-delay clock tree.
+
+==========  ================================================================
+check       what passes
+==========  ================================================================
+``scan``    Each chain is traced in the netlist from ``scan_in[i]`` to
+            ``scan_out[i]`` through the scan flip-flops, lockup latches and
+            buffers, and at the top through chain ``i`` of ``u_engine0`` to
+            ``u_engine3`` in order. A random pattern shifted through all
+            eight chains at once with ``test_mode`` and ``scan_enable`` at 1
+            must come out after exactly the traced length, with no unknown
+            bit. A branch, loop, dead end or a flip-flop on no chain fails.
+``xreset``  Every flip-flop starts unknown, the clocks run, and ``rst_n`` and
+            ``trst_n`` are held for their minimum lengths. From the release
+            on, every control output (valids, readies, ``tlast``, the
+            AXI4-Lite handshakes, ``axil_clk_out``, ``tdo``, and at the engine
+            ``sample_credit``, ``llr_valid`` and ``mbist_done``) must be 0 or
+            1 for 64 cycles. Data outputs are judged only while their valid
+            is 1.
+``bist``    With the engines idle, BIST is started from the ``BIST_START``
+            register and then from the TAP. Each start must end with done,
+            no fail bit and all ten memories passing, and the TAP's view
+            must match the registers.
+==========  ================================================================
+
+``make gatesim-test`` shows each check failing on a broken copy: a chain that
+skips a flip-flop, a scan enable tied to 0, two engines' chain inputs
+swapped, an output forced to X, and an SRAM model with a read bit stuck at 0.
+The simulations show logic and wiring, not timing, because they run without
+delays from the layout.

@@ -186,6 +186,11 @@ module marlstone_tb;
   bit      release_edge_wanted = 1'b0;
   bit      first_rise_wanted = 1'b0;
   int      start_offset = -1;
+  bit      clk_started = 1'b0;
+
+  always @(posedge clk) begin
+    clk_started = 1'b1;
+  end
 
   always @(negedge rst_n) begin
     reset_in_low_phase = 1'b1;
@@ -235,7 +240,8 @@ module marlstone_tb;
     if (axil_clk_out) begin
       reset_in_low_phase = !rst_n;
     end
-    axil_seen = !test_mode && (rst_n || axil_seen);
+    // A change before the first clk edge is the start state of the divider, not a phase
+    axil_seen = clk_started && !test_mode && (rst_n || axil_seen);
     axil_edge_time = $realtime;
   end
 
