@@ -87,7 +87,7 @@ signoff-marlstone:
 # shows each of them failing on a broken input
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 OWN_CHECKS = metrics-engine metrics-marlstone gatesim flat-timing density-engine density-marlstone
-OWN_TESTS = metrics-test gatesim-test flat-timing-test density-test
+OWN_TESTS = metrics-test gatesim-test flat-timing-test density-test fill-test
 
 own-checks:
 	@mkdir -p build/logs
@@ -125,6 +125,7 @@ density-test:
 -include flow/metrics.mk
 -include flow/gatesim.mk
 -include flow/flat.mk
+-include flow/fill.mk
 
 clean:
 	rm -rf build/*

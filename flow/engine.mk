@@ -28,7 +28,10 @@ ENGINE_PLACE_INPUTS = $(addprefix $(ENGINE_ROOT)/flow/common/,scan_stitch.tcl pl
   spares.tcl free_sites.tcl)
 ENGINE_CTS_INPUTS = $(addprefix $(ENGINE_ROOT)/flow/common/,post_cts.tcl clock_fanout.tcl)
 ENGINE_ROUTE_INPUTS = $(addprefix $(ENGINE_ROOT)/flow/common/,route_settings.tcl decap.tcl)
+ENGINE_ECO_INPUTS = $(ENGINE_ROOT)/flow/engine/eco.tcl $(ENGINE_ROOT)/constraints/engine.sdc \
+  $(ENGINE_ROOT)/flow/common/buffer_chains.tcl
 ENGINE_FILL_INPUTS = $(ENGINE_ROOT)/flow/common/fill.py
+ENGINE_ECO_RESULTS = $(ENGINE_BUILD)/results/ihp-sg13g2/engine/eco
 
 # Views for the top, from the routed engine unless told otherwise
 ENGINE_ABSTRACT_SOURCE ?= $(ENGINE_OUT)/final.odb
@@ -38,7 +41,8 @@ ENGINE_VIEW_INPUTS = $(ENGINE_ROOT)/flow/engine/write_views.tcl \
 engine_view = cd $(ENGINE_ROOT) && ENGINE_VIEW=$(1) ENGINE_VIEW_FILE=$(2) ENGINE_ABSTRACT_SOURCE=$(ENGINE_ABSTRACT_SOURCE) \
   openroad -no_init -threads $(ENGINE_CORES) -exit flow/engine/write_views.tcl
 
-.PHONY: engine-always engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-gds \
+.PHONY: engine-always engine-synth engine-floorplan engine-place engine-cts engine-route engine-finished engine-final \
+  engine-gds \
   engine-check engine-check-test engine-timing \
   engine-image engine-early engine-abstract engine-abstract-test engine-clean
 
@@ -47,6 +51,7 @@ engine-floorplan: $(ENGINE_OUT)/floorplan.odb
 engine-place: $(ENGINE_OUT)/placed.odb
 engine-cts: $(ENGINE_OUT)/cts.odb
 engine-route: $(ENGINE_OUT)/routed.odb
+engine-finished: $(ENGINE_OUT)/finished.odb
 engine-final: $(ENGINE_OUT)/final.odb
 engine-gds: $(ENGINE_OUT)/final.gds
 engine-abstract: $(ENGINE_VIEWS)
@@ -76,7 +81,10 @@ $(ENGINE_KEYS)/cts.key: $(ENGINE_KEYS)/place.key engine-always
 $(ENGINE_KEYS)/route.key: $(ENGINE_KEYS)/cts.key engine-always
 	$(call engine_key,$< $(ENGINE_ROUTE_INPUTS))
 
-$(ENGINE_KEYS)/fill.key: $(ENGINE_KEYS)/route.key engine-always
+$(ENGINE_KEYS)/eco.key: $(ENGINE_KEYS)/route.key engine-always
+	$(call engine_key,$< $(ENGINE_ECO_INPUTS))
+
+$(ENGINE_KEYS)/fill.key: $(ENGINE_KEYS)/eco.key engine-always
 	$(call engine_key,$< $(ENGINE_FILL_INPUTS))
 
 # The views follow whatever database the source names, and never rebuild it
@@ -134,16 +142,42 @@ $(ENGINE_OUT)/routed.odb: $(ENGINE_KEYS)/route.key $(ENGINE_OUT)/cts.odb
 	$(ENGINE_ORFS) route
 	cp $(ENGINE_RESULTS)/5_route.odb $@
 
-# Final database, netlist, constraints and the unfilled GDS
-$(ENGINE_OUT)/final.odb: $(ENGINE_OUT)/routed.odb
-	@echo "engine: final report and GDS"
+# One session of the timing ECO: phase, input database, parasitics name
+engine_eco = ECO_PHASE=$(1) ECO_INPUT=$(2) ECO_NAME=$(3) ECO_ROOT=$(ENGINE_ROOT) \
+  ECO_OUTPUT=$(ENGINE_ECO_RESULTS)/6_1_fill.odb ECO_SDC=constraints/engine.sdc \
+  ECO_SETUP_MARGIN=0.55 ECO_HOLD_MARGIN=0.08 ECO_REPORTS=$(ENGINE_BUILD)/reports/ihp-sg13g2/engine/eco \
+  ECO_DONT_USE="$$($(ENGINE_ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
+  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+  openroad -no_init -threads $(ENGINE_CORES) -exit flow/engine/eco.tcl
+
+# Final report of the routed database
+$(ENGINE_OUT)/finished.odb: $(ENGINE_OUT)/routed.odb
+	@echo "engine: final report"
 	rm -f $@
 	$(ENGINE_ORFS) clean_finish
 	$(ENGINE_ORFS) finish
-	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_OUT)/final.v
-	cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_OUT)/final.sdc
-	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_OUT)/unfilled.gds
 	cp $(ENGINE_RESULTS)/6_final.odb $@
+
+# Timing ECO on the routed database, then the final netlist, constraints and unfilled GDS from
+# it, written by the flow's own final steps under a variant of their own
+$(ENGINE_OUT)/final.odb: $(ENGINE_KEYS)/eco.key $(ENGINE_OUT)/finished.odb
+	@echo "engine: timing ECO"
+	rm -f $@
+	rm -rf $(ENGINE_ECO_RESULTS) $(ENGINE_BUILD)/logs/ihp-sg13g2/engine/eco $(ENGINE_BUILD)/reports/ihp-sg13g2/engine/eco
+	mkdir -p $(ENGINE_ECO_RESULTS) $(ENGINE_BUILD)/reports/ihp-sg13g2/engine/eco
+	cd $(ENGINE_ROOT) && $(call engine_eco,extract,$(ENGINE_OUT)/finished.odb,before) > $(ENGINE_BUILD)/eco_before.log 2>&1 \
+	  || { tail -20 $(ENGINE_BUILD)/eco_before.log; exit 1; }
+	cd $(ENGINE_ROOT) && $(call engine_eco,repair,$(ENGINE_OUT)/finished.odb,before) > $(ENGINE_BUILD)/eco.log 2>&1 \
+	  || { tail -20 $(ENGINE_BUILD)/eco.log; exit 1; }
+	cd $(ENGINE_ROOT) && $(call engine_eco,extract,$(ENGINE_ECO_RESULTS)/6_1_fill.odb,after) > $(ENGINE_BUILD)/eco_after.log 2>&1 \
+	  || { tail -20 $(ENGINE_BUILD)/eco_after.log; exit 1; }
+	@grep -h "^ECO:" $(ENGINE_BUILD)/eco_before.log $(ENGINE_BUILD)/eco.log $(ENGINE_BUILD)/eco_after.log
+	cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO_RESULTS)/6_1_fill.sdc
+	$(ENGINE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ENGINE_ECO_RESULTS)/6_final.v $(ENGINE_OUT)/final.v
+	cp $(ENGINE_ECO_RESULTS)/6_1_fill.sdc $(ENGINE_OUT)/final.sdc
+	cp $(ENGINE_ECO_RESULTS)/6_final.gds $(ENGINE_OUT)/unfilled.gds
+	cp $(ENGINE_ECO_RESULTS)/6_final.odb $@
 
 # The kit's fill on every layer up to TopMetal1, added to the GDS alone. TopMetal2 over the
 # engine belongs to the top, whose power straps cross it, so the engine leaves it empty.

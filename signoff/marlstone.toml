@@ -7,6 +7,11 @@ synth = "build/marlstone/out/synth.v"
 odb = "build/marlstone/out/final.odb"
 gds = "build/marlstone/out/final.gds"
 
+# The top's 10.5 mm2 takes over an hour with the kit's extra rules, which a release of more than
+# 10,000 cells leaves out as well. The engine's own runs keep them.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/marlstone_func.sdc"]

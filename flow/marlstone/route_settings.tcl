@@ -7,3 +7,9 @@ source [file join [file dirname [info script]] .. common route_settings.tcl]
 # resources over after 30 rounds, all between the engine's LLR pins, the stage lane and the
 # collector.
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 100 -congestion_report_iter_step 20 -allow_congestion -verbose"
+
+# Skip the repair after global routing. With both corners loaded, the repair reads axil_clk
+# with the slow corner's latency up to the divider, saw hold at -1.07 ns into the register
+# file where the fast corner alone has none, and made no progress in 15 minutes. The repair
+# after the tree has already run, and sign-off judges what is left one corner at a time.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
