@@ -42,7 +42,7 @@ ci-flow:
 	$(MAKE) engine-place ENGINE_CORES=$(THREADS)
 	$(MAKE) engine-check engine-check-test
 	$(MAKE) engine-early
-	$(MAKE) engine-abstract
+	$(MAKE) engine-abstract ENGINE_ABSTRACT_SOURCE=$(CURDIR)/build/engine/out/placed.odb
 	$(MAKE) marlstone-synth
 	$(MAKE) marlstone-early
 
@@ -87,7 +87,7 @@ signoff-marlstone:
 # shows each of them failing on a broken input
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 OWN_CHECKS = metrics-engine metrics-marlstone gatesim flat-timing density-engine density-marlstone
-OWN_TESTS = metrics-test gatesim-test flat-timing-test density-test fill-test
+OWN_TESTS = metrics-test gatesim-test flat-timing-test density-test fill-test-top
 
 own-checks:
 	@mkdir -p build/logs
@@ -107,6 +107,10 @@ density-engine:
 density-marlstone:
 	@mkdir -p build/density
 	$(KLAYOUT_PYTHON) scripts/density_steps.py build/marlstone/out/final.gds --report build/density/marlstone.txt
+
+# Fill of the top's unfilled GDS against the kit's density rules, and its broken inputs
+fill-test-top:
+	$(MAKE) --no-print-directory fill-test LEVEL=marlstone
 
 # A solid Metal3 block in one window of the filled engine must fail the step check
 density-test:

@@ -261,3 +261,8 @@ engine-clean:
 	rm -rf $(ENGINE_BUILD)
 
 engine-always:
+
+# Picture of the routed engine, from its GDS before fill
+engine-gds-image: $(ENGINE_OUT)/final.odb
+	klayout -zz -r $(ENGINE_ROOT)/flow/common/layout_image.py -rd design=$(ENGINE_OUT)/unfilled.gds \
+	  -rd png=$(ENGINE_OUT)/routed.png -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd lefs="" -rd width=1000

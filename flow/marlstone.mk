@@ -189,3 +189,8 @@ marlstone-clean:
 	rm -rf $(TOP_BUILD)
 
 marlstone-always:
+
+# Picture of the routed top with its engines, from the merged GDS before fill
+marlstone-gds-image: $(TOP_OUT)/final.odb
+	klayout -zz -r $(TOP_ROOT)/flow/common/layout_image.py -rd design=$(TOP_OUT)/unfilled.gds \
+	  -rd png=$(TOP_OUT)/routed.png -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd lefs="" -rd width=700

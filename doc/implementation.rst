@@ -1,0 +1,133 @@
+Physical implementation
+=======================
+
+Both levels are built by OpenROAD-flow-scripts from ``flow/engine.mk`` and
+``flow/marlstone.mk``, with the hooks in ``flow/common`` and in each level's
+folder. The engine is built first, because the top reads its abstract, its
+timing views and its GDS. ``make signoff`` builds both levels from the
+sources to the filled GDS, runs the sign-off command on each and then the
+project's own checks. The figures of each run are in ``runs/runs.rst``.
+
+Stages
+------
+
+Each stage writes its database to ``build/LEVEL/out`` and keeps a key, the
+hash of its inputs and of the stage before it. A stage is redone only when
+the content of an input changes, so a fresh checkout with an intact build
+folder redoes nothing, and a changed hook redoes its own stage and the ones
+after it.
+
+=============  ====================  ============================================
+stage          database              main steps
+=============  ====================  ============================================
+synthesis      ``synth.v``           Yosys with ABC's area script, hierarchy kept
+floorplan      ``floorplan.odb``     outline and pins from the generator, memories,
+                                     scan flip-flops, power grid
+placement      ``placed.odb``        global placement, scan stitching by location,
+                                     setup repair, spare gate groups
+clock tree     ``cts.odb``           tree, fanout split, setup then hold repair
+routing        ``routed.odb``        global routing with repair and antenna
+                                     repair, decap per tile, detailed routing,
+                                     fill cells
+final          ``final.odb``         netlist, constraints, unfilled GDS
+fill           ``final.gds``         the kit's fill on every layer
+views          ``engine.lef``,       engine only: abstract and one Liberty view a
+               ``engine_*.lib``      corner, each in a session of its own
+=============  ====================  ============================================
+
+The thread count is pinned at eight (``ENGINE_CORES`` and ``TOP_CORES``),
+because detailed routing repeats exactly only at the same count.
+
+Timing repair
+-------------
+
+Setup repair strings chains of single-fanout ``rebuffer`` cells on side
+paths, which add delay and then fail on them. After each setup repair at
+placement and after the tree, chains of three or more are removed
+(``flow/common/buffer_chains.tcl``) and a second pass sizes the logic
+without buffering. Global routing repairs without buffer moves. On the trial
+engine this took the slack after the tree from -0.71 ns to -0.11 ns on the
+same database.
+
+The engine's repairs aim 0.3 ns past zero for setup and 0.15 ns for hold,
+and leave 20% of each pin's capacitance free. The sign-off command reads the
+slow corner with 1.12 times the extracted capacitance and the fast one with
+0.88 times, and without these margins its slack came out 0.5 ns below the
+flow's own report.
+
+The flow reads ``constraints/engine.sdc`` alone. There ``test_mode`` and
+``scan_enable`` are free and get the whole period, because they change only
+at the tester's pace and the shift mode times them at 40 ns. The mode files
+hold them by case analysis.
+
+Clock trees
+-----------
+
+The engine's tree is built by the tree builder with clusters of at most
+eight sinks and a buffer every 200 um at most, which gave about half the
+levels of 100 um. The builder leaves the root buffer of a small gated branch
+driving every leaf buffer (32 pins against the kit's limit of 8), so each
+such buffer's loads are split into groups of eight behind new buffers
+(``flow/common/clock_fanout.tcl``).
+
+The top's registers and clock pins lie in three places, the north band, the
+west strip beside the engines' ``clk`` pins and the east strip. A tree over
+the whole die crosses the engine column, 1.75 mm without a buffer site, and
+on the first attempt clocked the top's flip-flops 6 ns after the port at the
+fast corner. ``flow/marlstone/clock_trunk.tcl`` therefore builds a trunk
+from the ``clk`` port along the band and the strips to one tap per place,
+with the same number of stages of at most 400 um to each tap. The tree
+builder then builds trees under the taps, under every clock gate and under
+the clock mux of ``axil_clk``. The divider's flip-flop hangs on the trunk's
+root, so that ``axil_clk`` reaches its registers at about the time ``clk``
+reaches those of the band.
+
+Each engine's ``clk`` pin carries the insertion delay of its Liberty view's
+clock-tree arcs, and the tree builder balances the west tap's registers
+against it.
+
+Note that the flow's hold repair, with both corners loaded, reads the
+divided clock with the slow corner's latency up to the divider. Hold on
+paths into ``axil_clk`` is therefore judged with one corner loaded, as the
+sign-off command and the flat timing do.
+
+Spares and decap
+----------------
+
+Spare gate groups are placed after detailed placement
+(``flow/common/spares.tcl``). The core is cut into squares of at most
+200 um, and every square that holds a flip-flop gets one group near its
+center, so every flip-flop lies within 150 um of a group. A group holds a
+``nand2``, ``nor2``, ``inv``, ``a21oi``, ``xor2``, ``mux2`` and ``buf``
+cell with every input on one ``tielo`` cell, and is held against repair.
+The groups are sized for 1.3% of the cell area at placement, so that they
+stay above 1% after the tree and repair have added their cells.
+
+Decap is placed before detailed routing in the free sites of each 100 um
+tile, at 5.5% of the tile's cell area (``flow/common/decap.tcl``). At the top
+the rows of the north band are full after detailed placement, so decap is
+also placed there at the end of placement, over the cells where no site is
+free, and the detailed placer moves those cells aside. The fill cells that
+follow are plain fill, because decap cells placed after routing break the
+kit's Metal1 spacing.
+
+Fill
+----
+
+The kit's fill goes into the final GDS alone, in the design's top cell
+(``flow/common/fill.py``), on Activ, GatPoly, Metal1 to Metal5, TopMetal1
+and TopMetal2. Device fill keeps 1.5 um from every cell, and metal fill is
+evened out tile by tile towards a target density, because the dielectric
+thickness after polishing follows the density averaged over a window. At the
+top the engines carry their own fill up to TopMetal1, and TopMetal2 is
+filled over the whole die.
+
+Engine views
+------------
+
+The engine's abstract covers Metal1 to TopMetal1 over the whole outline and
+has its supply pins on TopMetal1. Its Liberty views are written from the
+routed database with parasitics extracted by the kit's rules, one corner a
+session, so that the fast view does not take the slow corner's
+clock-to-output. The clock is propagated, so each view's clock-tree arcs
+give the top the engine's insertion delay at that corner.
