@@ -268,4 +268,14 @@ thesis on copper plating and CMP pattern dependencies, sections 5.4 and 6.3,
 models field thickness from the density averaged over a window, so a step in
 density between neighbouring windows becomes a step in dielectric thickness.
 
+RTL freeze
+----------
+
+The RTL under ``rtl/`` is frozen at the version that went through the first
+full pass to GDS and sign-off (``runs/first_pass.rst``). That pass called for
+no RTL change. Any later change to the function is made as an ECO, with the
+RTL change as a patch in ``eco/`` that the build applies to a copy, and a
+sign-off configuration of its own with the same limits and a ``[frozen]``
+table, so that ``make`` still rebuilds the frozen design.
+
 .. include:: equalizer.rst

@@ -83,7 +83,16 @@ foreach inst [$block getInsts] {
 # Repair setup by sizing and buffering, and hold by buffers
 # Sign-off's slack on the fit's worst path came out 0.45 ns below this session's, so setup
 # aims past zero by more than that.
-remove_fillers
+# Take out the fill cells alone: remove_fillers would take the decap too
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    lappend fillers $inst
+  }
+}
+foreach inst $fillers {
+  odb::dbInst_destroy $inst
+}
 source $::env(ECO_ROOT)/flow/common/fastroute.tcl
 global_route -start_incremental
 source $::env(ECO_ROOT)/flow/common/buffer_chains.tcl

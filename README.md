@@ -11,32 +11,38 @@ partition (`engine`) do the equalization under a top level (`marlstone`)
 that dispatches bursts, collects LLRs, and holds the AXI4-Lite registers,
 memory BIST and a JTAG TAP.
 
-<img src="runs/images/marlstone_placed.png" alt="Placed top level" width="300">
+<img src="runs/images/engine_routed.png" alt="Routed engine partition" width="500">
 
-**Status: not signed off.** The design is at the trial-netlist stage: the
-specification, reference model, full RTL, testbench and constraints, with
-both levels placed at 117 MHz on their designed floorplans. Clock trees,
-routing, fill, GDS and the full sign-off run are not done yet. The figures
-below come from the runs recorded in `runs/runs.rst` and
-`runs/trial_netlist.rst`, made on the RTL of the commit that added those
-records.
+**Status: not signed off.** Both levels have been taken through the clock
+tree, routing, decap, spares and fill to a GDS, and the sign-off command
+has been run in full on each, as recorded in `runs/first_pass.rst`. The RTL
+is frozen (see the specification, section RTL freeze). Every miss stands in
+`signoff/pending` with its figure. `make signoff` has not yet been run from
+a clean checkout in one piece; its stages were run one after another in
+the runs named below.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at slow, 1.08 V, 125 C | 117 MHz (8.547 ns), placed WNS no worse than -0.43 ns at this stage | engine -0.427 ns, top +0.133 ns (func, placed, ideal clocks) | engine-4, top-5 |
+| core clock at slow, 1.08 V, 125 C | 117 MHz (8.547 ns), 250 ps setup and 50 ps hold uncertainty, 5% OCV | engine: setup +0.072 ns (slow), hold +0.071 ns (fast), every mode; top: see `runs/first_pass.rst` | engine-7 sign-off |
+| scan shift | 25 MHz (40 ns) | engine: setup +9.36 ns, hold +0.071 ns | engine-7 sign-off |
 | carriers at four lanes | 40 | 40, the workload's offered rate, sustained | bench `workload` |
 | latency, last sample to last LLR, an engine free | 7,000 cycles at most | 5,437 cycles | bench `latency` |
 | engine occupancy per burst | 6,500 cycles at most | 5,418 cycles | DFSE schedule, engine guide |
 | cycles per symbol per pass at four lanes | 24 | 20 lane cycles; one pass advances every 40 (two passes interleaved), open | DFSE schedule |
-| engine logic cells | 16,000 planned (limit 48,000) | 31,173 | engine-4 synthesis |
-| top logic cells, own logic | 13,000 planned (limit 39,000) | 8,716 | top-5 synthesis |
-| engine utilization | 52% at the floorplan | 52.0%, 56.4% placed | engine-4 |
-| top outline | about 2:3, engines in one column | 2,644.80 x 3,957.66 um (0.668) | top-5 |
-| testbench | 12 runs pass, mutants caught | 12 of 12 pass; mutants 24 to 25 of 30 (26 needed), open | CI |
-| coverage | 90% lines and branches | 99.6% lines, 98.7% branches | bench coverage |
-| IR drop, decap, spares, fill, DRC, LVS, antennas | see the specification | not run yet | |
+| engine logic cells | 16,000 planned (limit 48,000) | 31,131 | engine-7 sign-off |
+| top logic cells, own logic | 13,000 planned (limit 39,000) | 8,716 | top synthesis |
+| engine utilization | 52% at the floorplan | 52.0% at the floorplan, 63.6% finished (own measure) | engine-8 |
+| top outline | about 2:3, engines in one column | 2,644.80 x 3,957.66 um (0.668) | top floorplan |
+| static IR drop | 0.6% inside the engine, 1.0% at the top | engine 0.062% | engine-7 sign-off |
+| decap | 5% of cell area in every 100 um tile | engine: every tile, worst 5.39% | engine-8, own script |
+| spares | 1% of cell area, within 150 um of every flip-flop | engine: 1.09%, worst flip-flop 82.5 um | engine-8, own script |
+| fill | PDK fill on every layer, steps within 15 points | engine: largest step 12.0 points (Metal3); TopMetal2 left to the top, open | engine-8, own script |
+| DRC, LVS, antennas | clean on the merged GDS with fill | engine: LVS clean, no antenna fault, DRC only TM2.c (open) | engine-7 sign-off |
+| testbench | 12 runs pass, mutants caught | 12 of 12 pass on RTL and on both netlists; engine mutants pass, top 25 of 30 (26 needed), open | engine-7 sign-off, CI |
+| coverage | 90% lines and branches | 99.6% lines, 98.7% branches | CI |
+| scan, reset and BIST on the final netlists | shown by simulation | engine: 8 chains of 620 and 621 flip-flops shift, no control output unknown after reset, BIST passes | engine-8, own scripts |
 
 Open items that the sign-off command judges stand in `signoff/pending`.
 The static channel profile is a known weakness of the backward passes
@@ -56,10 +62,21 @@ The test command that continuous integration runs is
     make ci
 
 which runs the model's self-test, the sign-off groups `lock`, `design`,
-`bench` and `mutants`, the engine's flow through placement with its
-floorplan and scan check, and `signoff run --early` on both levels. It took
-13 min 40 s on a clean checkout with 15 cores. Other targets are listed by
+`bench`, `mutants` and `coverage`, the engine's flow through placement with
+its floorplan and scan check, and `signoff run --early` on both levels. It
+took 16 min on a clean checkout with 15 cores. Other targets are listed by
 `make help`.
+
+    make signoff
+
+builds both levels from the sources to the filled GDS (engine first, with
+its timing ECO and views), runs `signoff run` on each, and then the
+project's own checks: utilization, decap per tile, spares, density steps,
+flat timing across the hierarchy, and the gate-level scan, reset and BIST
+simulations, each followed by the test that shows it failing on a broken
+input. The sign-off command measures everything else. Its summary is
+written to `build/logs/summary.txt`. The flow runs at eight threads, the
+thread count at which its results were recorded.
 
 ## Layout of the repository
 
@@ -71,7 +88,7 @@ floorplan and scan check, and `signoff run --early` on both levels. It took
 | `tests/` | generated cases (`cases/`) and the DFSE core's unit test |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow configuration and Tcl hooks by level |
-| `scripts/` | floorplan generators and the floorplan check |
+| `scripts/` | floorplan generators, the floorplan check, and the own checks (layout metrics, density steps, flat timing, gate-level simulation) |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, design review, guides |
 | `runs/` | run table, run records and layout pictures |
