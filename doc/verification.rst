@@ -11,16 +11,16 @@ stands, as ``dut.u_engine0`` to ``dut.u_engine3``, by the same runs.
 Testbench
 ---------
 
-===================  ========================================================
-file                 contents
-===================  ========================================================
-``bench_pkg.sv``     register map, case loader, scoreboard queues, messages
-``axil_master.sv``   AXI4-Lite master on ``axil_clk_out``, transfer rules
-``jtag_master.sv``   TAP driver, controller state, ``tdo`` collection
-``stream_source.sv`` ``s_axis`` source, idle cycles, input open and closed
-``stream_sink.sv``   ``m_axis`` sink, ``tready`` patterns, model comparison
-``marlstone_tb.sv``  clocks, resets, reset and clock monitors, the runs
-===================  ========================================================
+====================  ========================================================
+file                  contents
+====================  ========================================================
+``bench_pkg.sv``      register map, case loader, scoreboard queues, messages
+``axil_master.sv``    AXI4-Lite master on ``axil_clk_out``, transfer rules
+``jtag_master.sv``    TAP driver, controller state, ``tdo`` collection
+``stream_source.sv``  ``s_axis`` source, idle cycles, input open and closed
+``stream_sink.sv``    ``m_axis`` sink, ``tready`` patterns, model comparison
+``marlstone_tb.sv``   clocks, resets, reset and clock monitors, the runs
+====================  ========================================================
 
 The testbench drives every input 0.2 ns after a rising edge and samples
 every output 0.2 ns before the next. Sampling on the edge itself is not safe,

@@ -3,10 +3,13 @@ Runs
 
 Every run that decided something, in order. Slack is setup at the slow
 corner (``slow_1p08V_125C``) in mode ``func``, with 5% OCV, 250 ps of setup
-uncertainty, scan flip-flops and clock gates in place, and ideal clocks.
-Before the clock tree, hold is read with ideal clocks and is left for repair
-after the tree. Wiring is estimated from placement, so there is no overflow
-or DRC count yet. Area is the placed design area (cells and memories).
+uncertainty, scan flip-flops and clock gates in place. Up to placement the
+clocks are ideal, hold is read with ideal clocks and left for repair after
+the tree, and wiring is estimated, so there is no overflow or DRC count.
+From the routed runs on, slack and hold are the sign-off command's, with
+extracted parasitics, hold at the fast corner, and DRC is the router's own
+count. Area is the placed design area (cells and memories) up to placement,
+and the sign-off command's cell area after it.
 
 ==========  ========  =========================  ========  =========  ========  ========  =====  ============  ===========================
 run         level     stage reached              WNS (ns)  TNS (ns)   hold      overflow  DRC    area (um2)    record
@@ -23,6 +26,25 @@ top-2       top       detailed placement,        -0.023    -0.06      -0.57     
 top-5       top       detailed placement and     +0.133    0.00       -0.603    not run   not    6,421,793     ``trial_netlist.rst``
                       setup repair, views of                                              run
                       engine-4
+engine-5    engine    routed, final              -0.606    -3.07      -0.029    0         0      702,106       ``first_pass.rst``
+                      (sign-off, no fill)                  (10 ends)
+engine-6    engine    routed, filled GDS,        -0.196    -0.61      -0.003    0         0      not recorded  ``first_pass.rst``
+                      full sign-off                        (5 ends)
+engine-7    engine    timing ECO of engine-6,    +0.072    0.00       +0.071    0         0      729,920       ``first_pass.rst``
+                      full sign-off
+engine-8    engine    ECO that keeps the         see       see        see       0         0      see record    ``first_pass.rst``
+                      decap, full sign-off       record    record     record
+top-6       top       clock tree across the      -10.65    -1,336.7   -5.62     not run   not    not recorded  ``first_pass.rst``
+                      die (flow's report)                             (both               run
+                                                                      corners)
+top-7       top       global route, trunk        -0.128    -0.2       -0.707    10,871    not    not recorded  ``first_pass.rst``
+                      tree (flow's report                             (both               run
+                      after the tree)                                 corners)
+top-8       top       global route, collector    as top-7  as top-7   as top-7  10        not    not recorded  ``first_pass.rst``
+                      region at 50%                                                       run
+top-9       top       global route, 100          as top-7  as top-7   -1.07     0         not    not recorded  ``first_pass.rst``
+                      rounds (stalled in                              (both               run
+                      hold repair)                                    corners)
 ==========  ========  =========================  ========  =========  ========  ========  =====  ============  ===========================
 
 Modes ``bist`` read the same slack as ``func`` at both levels, and ``shift``
