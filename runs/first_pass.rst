@@ -108,3 +108,103 @@ with both corners loaded it gives the divided clock the slow corner's
 latency up to the divider, and it made no progress in 15 minutes. Top-10
 skips that repair and leaves the judgement to sign-off, one corner at a
 time.
+
+Top-10 routed with no violation after two rounds of antenna repair (74
+diodes, then one more), and its GDS was merged with the engines' and the
+memories' and filled. It was built with the timing views of engine-7. The
+ECO of engine-8 differs from engine-7 only in keeping the decap, and its
+views differ from engine-7's by 2 to 3 ps on the clock-pin arcs and in the
+area line. The top's sign-off uses those views, and the flat timing below
+uses engine-8's own netlist and parasitics.
+
+Sign-off of top-10
+------------------
+
+The sign-off run (``signoff run signoff/marlstone.toml -j 8``) was started
+on the filled GDS and had finished the groups below when this record was
+written. These passed: lock, size, design, equiv, bench, gatesim, coverage,
+placement, antenna, grid, parasitics, power, corners, constrained,
+exceptions, sdc, macros and routing. The groups not named had not finished.
+
+===========  =======  ==================================================
+group        result   figures
+===========  =======  ==================================================
+ir           pass     VDD 0.44%, VSS 0.47% (limit 1.0%), fed only at
+                      the ten taps on TopMetal2
+structure    fail     two constant response bits and ten unread address
+                      and data bits, as specified, not yet allowed
+crossings    fail     24 unlisted crossings (func, bist), 645 (shift)
+electrical   fail     99 slew and 32 capacitance misses, worst 4.6 ns
+slack        fail     setup -6.322 ns, recovery -1.267 ns, hold
+                      -0.159 ns slow and -0.076 ns fast
+clocks       fail     one clock pin at 196 ps slew (typical corner)
+===========  =======  ==================================================
+
+The worst setup, slew and capacitance misses lie in the collector and its
+reset tree. The repair after the tree ran on parasitics estimated from
+placement, and the repair after global routing, which reads the routed
+wires, was skipped in top-10, so those nets were most likely never repaired
+on their real length. That has not been shown by a run. The next pass keeps
+that repair and holds off only its hold part, the part that stalled. The
+hold misses run from the west stages into engine 3's ``cfg_`` ports; their
+clock arrivals have not been analysed yet.
+
+The own checks
+--------------
+
+===========================  ==========================================  ======
+check                        figures                                     result
+===========================  ==========================================  ======
+utilization, engine-8        63.57%, for 52% at the floorplan and 15     pass
+                             points of growth
+utilization, top-10          62.65%, for the plan's 61.92% and 1 point   pass
+decap, engine-8              every tile, worst 5.39%                     pass
+decap, top-10                193 of 195 tiles; 0% and 4.39% in two       fail
+                             tiles of the north-east corner
+spares, engine-8             76 groups, 1.09%, worst flip-flop 82.5 um   pass
+spares, top-10               37 groups, 1.43%, worst flip-flop 126.6 um  pass
+density steps, engine-8      largest 12.0 points (Metal3); TopMetal2     pass
+                             not drawn
+density steps, top-10        TopMetal1 16.71 points at engine 0's east   fail
+                             edge; other metals 11.9 points at most
+scan shift, engine-8         8 chains of 620 and 621 flip-flops          pass
+scan shift, top-10 with      8 chains of 2,731 to 2,736 flip-flops,      pass
+engine-8                     2,936 shift cycles, 8 minutes
+four-state reset, both       no control output unknown after reset       pass
+memory BIST, both            all ten memories pass from the register     pass
+                             and from the TAP (5,154 and 5,159 cycles)
+flat timing, top-10 with     see below                                   fail
+engine-8
+===========================  ==========================================  ======
+
+Flat timing of the top with the four routed engines inside, each with its
+extracted parasitics, every mode at the slow and fast corners
+(``make flat-timing``, 3 jobs, 4 min 42 s). The engines' SPEF files name
+their hierarchy with a bar, which the script first refused, and now
+rewrites::
+
+    mode   corner           setup WNS  setup TNS  hold WNS  hold TNS  edge hold in  edge hold out
+    func   slow_1p08V_125C  -6.322     -331.34    -0.525    -13.10    -0.278        1.780
+    func   fast_1p32V_m40C  1.869      0.00       -0.260    -16.76    -0.227        0.677
+    shift  slow_1p08V_125C  16.895     0.00       -0.278    -3.07     -0.278        1.780
+    shift  fast_1p32V_m40C  18.573     0.00       -0.227    -9.77     -0.227        0.677
+    bist   slow_1p08V_125C  -6.322     -331.34    -0.525    -13.10    -0.278        1.780
+    bist   fast_1p32V_m40C  1.869      0.00       -0.260    -16.76    -0.227        0.677
+
+Setup fails on the collector paths that the top's own run reports. Hold
+fails by up to 0.28 ns on paths from the top's stages into the engines'
+ports, so the top's tree does not yet balance its stage registers against
+the engines' clock-pin latency as closely as the plan needs.
+
+What was not run
+----------------
+
+* ``make signoff`` in one piece from a clean checkout. Its stages were run
+  one after another in this session, and its run time is not measured.
+* The failing tests of the own checks on these final databases. Each was
+  seen to fail on its broken input on earlier databases of the same design
+  (``metrics-test``, ``gatesim-test``, ``flat-timing-test``, ``fill-test``),
+  and ``density-test`` on engine-6.
+* The kit's extra DRC rules at the top, which the top's configuration
+  leaves out as a release of more than 10,000 cells does.
+* The strict antenna deck of the sign-off manual on the top's GDS.

@@ -32,8 +32,8 @@ engine-6    engine    routed, filled GDS,        -0.196    -0.61      -0.003    
                       full sign-off                        (5 ends)
 engine-7    engine    timing ECO of engine-6,    +0.072    0.00       +0.071    0         0      729,920       ``first_pass.rst``
                       full sign-off
-engine-8    engine    ECO that keeps the         see       see        see       0         0      see record    ``first_pass.rst``
-                      decap, full sign-off       record    record     record
+engine-8    engine    ECO that keeps the         +0.076     0.00       +0.063    0         0      729,926       ``first_pass.rst``
+                      decap, full sign-off
 top-6       top       clock tree across the      -10.65    -1,336.7   -5.62     not run   not    not recorded  ``first_pass.rst``
                       die (flow's report)                             (both               run
                                                                       corners)

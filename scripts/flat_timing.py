@@ -102,8 +102,8 @@ class Spef:
                     net["pins"].append((words[1], words[2], cell))
                 elif key not in ("*I", "*P") and re.match(r"\*[A-Z_]+$", key):
                     section = None
-        if self.divider != "/" or self.capacitance is None:
-            raise ValueError(f"{path}: expected *DIVIDER / and a *C_UNIT")
+        if self.divider not in ("/", "|") or self.capacitance is None:
+            raise ValueError(f"{path}: expected *DIVIDER / or | and a *C_UNIT")
 
     def name(self, token):
         """A name as the netlist spells it, map entries and escapes resolved."""
@@ -124,13 +124,14 @@ class Spef:
 
 
 def check_header(path):
-    """Refuse a SPEF whose divider is not a slash, which the escaping below assumes."""
+    """Return a SPEF's divider, and refuse one that is neither a slash nor a bar."""
     with open(path) as spef:
         for line in spef:
             if line.startswith("*DIVIDER"):
-                if line.split()[1:] != ["/"]:
-                    raise ValueError(f"{path}: divider {line.split()[1:]}, expected /")
-                return
+                divider = line.split()[1:]
+                if divider not in (["/"], ["|"]):
+                    raise ValueError(f"{path}: divider {divider}, expected / or |")
+                return divider[0]
             if line.startswith("*D_NET"):
                 break
     raise ValueError(f"{path}: no *DIVIDER in the header")
@@ -143,10 +144,18 @@ def escape_slashes(source, target):
     keeps them escaped when it reads the Verilog, and reads an unescaped slash in a SPEF as a
     divider, so each name would be looked for in instances that don't exist.
     """
+    divider = check_header(source)
     target.parent.mkdir(parents=True, exist_ok=True)
     with open(source) as spef, open(target, "w") as copy:
         for line in spef:
-            copy.write(line if line.startswith("*DIVIDER") else UNSLASHED.sub(r"\\/", line))
+            if line.startswith("*DIVIDER"):
+                copy.write("*DIVIDER /\n")
+                continue
+            line = UNSLASHED.sub(r"\\/", line)
+            # A bar divider marks the hierarchy, which the copy writes with slashes
+            if divider == "|":
+                line = line.replace("|", "/")
+            copy.write(line)
 
 
 # Broken inputs for the failing tests

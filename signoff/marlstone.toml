@@ -51,11 +51,23 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the chain's bit for half a cycle where the chain moves to another clock"
 
-# Five 6-bit LLRs fill bits 29 to 0 of an output beat
+# Responses are OKAY (0) or SLVERR (2)
 [[allow]]
 what = "constant_output"
-names = ["m_axis_tdata[30]", "m_axis_tdata[31]"]
-reason = "a beat holds five 6-bit LLRs, and bits 31 and 30 are specified as 0"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+# Byte addresses of 32-bit registers
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is a 32-bit word, and bits 1 and 0 of its byte address are specified as ignored"
+
+# Write data bits that no register holds
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[7]", "s_axil_wdata[15]", "s_axil_wdata[19]", "s_axil_wdata[23]", "s_axil_wdata[27]", "s_axil_wdata[31]"]
+reason = "the top bit of each TSC nibble holds nothing, and no other register uses bits 7, 15, 19, 23, 27 or 31"
 
 # Core reset, in functional use
 [[crossing]]

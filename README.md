@@ -11,7 +11,7 @@ partition (`engine`) do the equalization under a top level (`marlstone`)
 that dispatches bursts, collects LLRs, and holds the AXI4-Lite registers,
 memory BIST and a JTAG TAP.
 
-<img src="runs/images/engine_routed.png" alt="Routed engine partition" width="500">
+<img src="runs/images/marlstone_routed.png" alt="Routed top level with its four engines" width="300">
 
 **Status: not signed off.** Both levels have been taken through the clock
 tree, routing, decap, spares and fill to a GDS, and the sign-off command
@@ -25,24 +25,24 @@ the runs named below.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at slow, 1.08 V, 125 C | 117 MHz (8.547 ns), 250 ps setup and 50 ps hold uncertainty, 5% OCV | engine: setup +0.072 ns (slow), hold +0.071 ns (fast), every mode; top: see `runs/first_pass.rst` | engine-7 sign-off |
-| scan shift | 25 MHz (40 ns) | engine: setup +9.36 ns, hold +0.071 ns | engine-7 sign-off |
+| core clock at slow, 1.08 V, 125 C | 117 MHz (8.547 ns), 250 ps setup and 50 ps hold uncertainty, 5% OCV | engine: setup +0.076 ns (slow), hold +0.063 ns (fast), every mode; top: setup -6.322 ns, hold -0.159 ns, open; flat: setup -6.322 ns, hold -0.525 ns, open | engine-8, top-10 sign-off, flat timing |
+| scan shift | 25 MHz (40 ns) | engine: setup +9.35 ns, hold +0.063 ns | engine-8 sign-off |
 | carriers at four lanes | 40 | 40, the workload's offered rate, sustained | bench `workload` |
 | latency, last sample to last LLR, an engine free | 7,000 cycles at most | 5,437 cycles | bench `latency` |
 | engine occupancy per burst | 6,500 cycles at most | 5,418 cycles | DFSE schedule, engine guide |
 | cycles per symbol per pass at four lanes | 24 | 20 lane cycles; one pass advances every 40 (two passes interleaved), open | DFSE schedule |
-| engine logic cells | 16,000 planned (limit 48,000) | 31,131 | engine-7 sign-off |
+| engine logic cells | 16,000 planned (limit 48,000) | 31,131 | engine-8 sign-off |
 | top logic cells, own logic | 13,000 planned (limit 39,000) | 8,716 | top synthesis |
 | engine utilization | 52% at the floorplan | 52.0% at the floorplan, 63.6% finished (own measure) | engine-8 |
-| top outline | about 2:3, engines in one column | 2,644.80 x 3,957.66 um (0.668) | top floorplan |
-| static IR drop | 0.6% inside the engine, 1.0% at the top | engine 0.062% | engine-7 sign-off |
-| decap | 5% of cell area in every 100 um tile | engine: every tile, worst 5.39% | engine-8, own script |
-| spares | 1% of cell area, within 150 um of every flip-flop | engine: 1.09%, worst flip-flop 82.5 um | engine-8, own script |
-| fill | PDK fill on every layer, steps within 15 points | engine: largest step 12.0 points (Metal3); TopMetal2 left to the top, open | engine-8, own script |
-| DRC, LVS, antennas | clean on the merged GDS with fill | engine: LVS clean, no antenna fault, DRC only TM2.c (open) | engine-7 sign-off |
-| testbench | 12 runs pass, mutants caught | 12 of 12 pass on RTL and on both netlists; engine mutants pass, top 25 of 30 (26 needed), open | engine-7 sign-off, CI |
+| top outline | about 2:3, engines in one column | 2,644.80 x 3,957.66 um (0.668), 62.65% used | top-10 |
+| static IR drop | 0.6% inside the engine, 1.0% at the top | engine 0.061%, top 0.47% (five taps per rail on each edge) | engine-8, top-10 sign-off |
+| decap | 5% of cell area in every 100 um tile | engine: every tile, worst 5.39%; top: 193 of 195 tiles, open | engine-8, top-10, own script |
+| spares | 1% of cell area, within 150 um of every flip-flop | engine: 1.09%, worst 82.5 um; top: 1.43%, worst 126.6 um | engine-8, top-10, own script |
+| fill | PDK fill on every layer, steps within 15 points | engine: largest step 12.0 points, TopMetal2 left to the top (open); top: TopMetal1 16.7 points at engine 0's edge, open | engine-8, top-10, own script |
+| DRC, LVS, antennas | clean on the merged GDS with fill | engine: LVS clean, no antenna fault, DRC only TM2.c (open); top: antennas and routing clean, DRC and LVS see `runs/first_pass.rst` | engine-8, top-10 sign-off |
+| testbench | 12 runs pass, mutants caught | 12 of 12 pass on RTL and on both netlists; engine mutants pass, top 25 of 30 (26 needed), open | engine-8 sign-off, CI |
 | coverage | 90% lines and branches | 99.6% lines, 98.7% branches | CI |
-| scan, reset and BIST on the final netlists | shown by simulation | engine: 8 chains of 620 and 621 flip-flops shift, no control output unknown after reset, BIST passes | engine-8, own scripts |
+| scan, reset and BIST on the final netlists | shown by simulation | 8 chains (engine 620 and 621, top 2,731 to 2,736 flip-flops) shift, no control output unknown after reset, BIST passes on all ten memories | engine-8, top-10, own scripts |
 
 Open items that the sign-off command judges stand in `signoff/pending`.
 The static channel profile is a known weakness of the backward passes
