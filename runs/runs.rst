@@ -32,7 +32,7 @@ engine-6    engine    routed, filled GDS,        -0.196    -0.61      -0.003    
                       full sign-off                        (5 ends)
 engine-7    engine    timing ECO of engine-6,    +0.072    0.00       +0.071    0         0      729,920       ``first_pass.rst``
                       full sign-off
-engine-8    engine    ECO that keeps the         +0.076     0.00       +0.063    0         0      729,926       ``first_pass.rst``
+engine-8    engine    ECO that keeps the         +0.076    0.00       +0.063    0         0      729,926       ``first_pass.rst``
                       decap, full sign-off
 top-6       top       clock tree across the      -10.65    -1,336.7   -5.62     not run   not    not recorded  ``first_pass.rst``
                       die (flow's report)                             (both               run
@@ -45,6 +45,9 @@ top-8       top       global route, collector    as top-7  as top-7   as top-7  
 top-9       top       global route, 100          as top-7  as top-7   -1.07     0         not    not recorded  ``first_pass.rst``
                       rounds (stalled in                              (both               run
                       hold repair)                                    corners)
+top-10      top       routed, merged, filled,    -6.322    -212.5     -0.076    1 (0 at   0      not recorded  ``first_pass.rst``
+                      sign-off in part (setup              (206       (-0.159   detailed
+                      slow, hold fast)                     ends)      slow)     route)
 ==========  ========  =========================  ========  =========  ========  ========  =====  ============  ===========================
 
 Modes ``bist`` read the same slack as ``func`` at both levels, and ``shift``
