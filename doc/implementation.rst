@@ -60,6 +60,26 @@ The flow reads ``constraints/engine.sdc`` alone. There ``test_mode`` and
 at the tester's pace and the shift mode times them at 40 ns. The mode files
 hold them by case analysis.
 
+The engine's last setup and hold misses are repaired by a scripted ECO on
+the routed database (``flow/engine/eco.tcl``). It extracts the parasitics
+with the kit's rules, scales the capacitance by 1.12 for the slow corner and
+0.88 for the fast one, as the sign-off command does, sizes and buffers for
+setup with a 0.55 ns margin and adds hold buffers with 0.08 ns. It then
+routes again every net on a changed or moved cell, puts back the fill cells,
+and hands the database to the flow's own final steps under the variant
+``eco``. Extraction runs in sessions of its own, because it rewrites the
+router's patches, which the detailed router then cannot read. The ECO takes
+out only the fill cells before it places cells, so that the decap stays.
+
+The top's global routing runs up to 100 rounds, with Metal2 and Metal3
+given slightly more room (0.55 and 0.45) than the engine's settings, and
+the repair after global routing is skipped. That repair reads the divided
+clock with the slow corner's latency up to the divider when both corners
+are loaded, saw a hold miss into the register file that the fast corner
+alone does not have, and made no progress on it. Skipping it also skips its
+setup, slew and capacitance repair, which the first pass showed to be
+needed (``runs/first_pass.rst``).
+
 Clock trees
 -----------
 
