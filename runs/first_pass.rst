@@ -138,6 +138,9 @@ electrical   fail     99 slew and 32 capacitance misses, worst 4.6 ns
 slack        fail     setup -6.322 ns, recovery -1.267 ns, hold
                       -0.159 ns slow and -0.076 ns fast
 clocks       fail     one clock pin at 196 ps slew (typical corner)
+lvs          error    12 of 13 items pass;
+                      the engine's inside is not accepted, because its
+                      own run's drc is open on TopMetal2's density
 ===========  =======  ==================================================
 
 The worst setup, slew and capacitance misses lie in the collector and its
