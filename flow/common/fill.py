@@ -75,9 +75,12 @@ DEVICE_LAYERS = [(1, 0), (5, 0), (6, 0), (7, 0), (7, 21), (14, 0), (26, 0), (28,
 # Hardened blocks carry their own fill up to this layer. The engine fills TopMetal2 too, clear
 # of the top's power straps (-rd straps at the engine), and the top keeps its own TopMetal2 fill
 # off the engines and checks that theirs keeps the kit's space from its straps (TM2.b).
+# Over an engine the top's straps (28.3%) and the engine's own fill (32.2%, engine-9) hold about
+# 60% of TopMetal2, so the top fills its own area to 56% to keep the step between them small
+# (19.4 points at 40%, top-13).
 LEVELS = {
-    "engine": {"blocks": [], "block_top": None},
-    "marlstone": {"blocks": ["engine"], "block_top": "TopMetal2"},
+    "engine": {"blocks": [], "block_top": None, "targets": {}},
+    "marlstone": {"blocks": ["engine"], "block_top": "TopMetal2", "targets": {"TopMetal2": 56.0}},
 }
 TOPMETAL2 = (134, 0)
 TOPMETAL2_SPACE = 2.0
@@ -356,7 +359,7 @@ def main():
     if level not in LEVELS:
         fail(f"level {level} is not one of {', '.join(LEVELS)}")
     threads = int(setting("threads", "2"))
-    overrides = {}
+    overrides = dict(LEVELS[level]["targets"])
     for item in setting("targets", "").split():
         name, _, value = item.partition("=")
         overrides[name] = float(value)
