@@ -36,7 +36,7 @@ ENGINE_ECO_RESULTS = $(ENGINE_BUILD)/results/ihp-sg13g2/engine/eco
 # Views for the top, from the routed engine unless told otherwise
 ENGINE_ABSTRACT_SOURCE ?= $(ENGINE_OUT)/final.odb
 ENGINE_VIEWS = $(ENGINE_OUT)/engine.lef $(foreach corner,slow typ fast,$(ENGINE_OUT)/engine_$(corner).lib)
-ENGINE_VIEW_INPUTS = $(ENGINE_ROOT)/flow/engine/write_views.tcl \
+ENGINE_VIEW_INPUTS = $(ENGINE_ROOT)/flow/engine/write_views.tcl $(ENGINE_ROOT)/flow/common/spef_scale.tcl \
   $(addprefix $(ENGINE_ROOT)/constraints/,engine.sdc engine_func.sdc)
 engine_view = cd $(ENGINE_ROOT) && ENGINE_VIEW=$(1) ENGINE_VIEW_FILE=$(2) ENGINE_ABSTRACT_SOURCE=$(ENGINE_ABSTRACT_SOURCE) \
   openroad -no_init -threads $(ENGINE_CORES) -exit flow/engine/write_views.tcl

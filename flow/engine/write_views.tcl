@@ -92,7 +92,11 @@ rename sdc_set_driving_cell set_driving_cell
 puts "views: constraints/engine_func.sdc read, $skipped_drivers set_driving_cell left out"
 
 # Parasitics extracted from the routing, or estimated from placement
-# The kit has one set of extraction rules, which sign-off uses at every corner.
+# The kit has one set of extraction rules. Sign-off scales their capacitance by 1.12 at the
+# slow corner and 0.88 at the fast one, and so does each view. extract_parasitics alone leaves
+# the timing unannotated, so the result goes through a SPEF that the session reads back; views
+# written without that step carried no wire load at all, and the top balanced its tree to an
+# engine clock latency far below the routed one.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -102,9 +106,18 @@ foreach net [[ord::get_db_block] getNets] {
 }
 source $platform/setRC.tcl
 if {$routed} {
+  source [file join [file dirname [info script]] .. common spef_scale.tcl]
   set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
-  puts "views: parasitics extracted from the routing with $rules"
+  set spef [file rootname $output]_extracted.spef
+  write_spef $spef
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $view]
+  ::scale_spef $spef [file rootname $output].spef $scale
+  file delete $spef
+  read_spef [file rootname $output].spef
+  report_parasitic_annotation
+  puts "views: parasitics extracted from the routing with $rules, capacitance times $scale"
 } else {
   estimate_parasitics -placement
   puts "views: $source is not routed, parasitics estimated from placement"
