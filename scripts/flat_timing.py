@@ -306,6 +306,8 @@ class Session:
                         reasons.append(f"no {side} paths {direction} across the engines' edges")
                     elif float(slack) < 0:
                         reasons.append(f"{side} slack {float(slack):.3f} ns {direction} across an engine's edge")
+            if self.facts.get("reference_registers") != [["top"]]:
+                reasons.append("the port budgets' reference was not limited to the top's registers")
             if self.one("constraint_warnings"):
                 reasons.append("constraint warnings: " + "; ".join(self.one("constraint_warnings")))
             if self.one("case_missed"):

@@ -148,7 +148,34 @@ step "constraints $constraints/marlstone_$mode.sdc"
 set started [clock milliseconds]
 set ::warned {}
 cd $root
+
+# Count the port budgets from the top's own registers, as the top's sign-off does with the
+# engines as macros. Over every register the engines' clock latency, which the top never
+# drives a port from, moved the reference 1.6 ns late at the slow corner (top-13).
+# The sign-off helper defines its procedures each time the SDC sources it, so the engines'
+# registers are taken out of its register list right after that.
+rename ::source ::flat_source
+proc ::source {args} {
+  set result [uplevel 1 [list ::flat_source {*}$args]]
+  if {[lindex $args end] eq "/opt/signoff/sdc.tcl"} {
+    rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+        dict for {pin corners} $pins {
+          set name [get_full_name $pin]
+          if {![regexp {^u_engine\d/} $name]} { dict set found $clock $pin $corners }
+        }
+      }
+      return $found
+    }
+    fact reference_registers top
+  }
+  return $result
+}
 source $constraints/marlstone_$mode.sdc
+rename ::source {}
+rename ::flat_source ::source
 fact constraint_warnings {*}$::warned
 if {$::clock_tree_built} {
   foreach clock [all_clocks] {
@@ -168,10 +195,10 @@ foreach key [array names ::clock_arrival::chosen] {
 }
 
 # Compare the clock latencies of the top's and the engines' registers
-# The SDC's own measure picks the port budgets' reference among all of them.
+# The port budgets' reference is picked among the top's alone.
 if {$::clock_tree_built} {
   set groups {}
-  dict for {clock pins} [::clock_arrival::latencies] {
+  dict for {clock pins} [::clock_arrival::all_latencies] {
     dict for {pin corners} $pins {
       set name [get_full_name $pin]
       set group top
