@@ -170,7 +170,7 @@ latency, last sample to last LLR            occupancy less the load,    about 5,
 
 The budget is 6,500 cycles of engine occupancy and 7,000 cycles of latency.
 The figures above come from the DFSE schedule document and from the
-testbench's ``latency`` run, which measured 5,437 cycles.
+testbench's ``latency`` run, which measured 5,438 cycles.
 
 A TDMA timeslot lasts 576.9 us, which is 67,500 cycles at 117 MHz, and 40
 carriers give one burst per timeslot each. With the plan's schedule of
@@ -277,5 +277,19 @@ no RTL change. Any later change to the function is made as an ECO, with the
 RTL change as a patch in ``eco/`` that the build applies to a copy, and a
 sign-off configuration of its own with the same limits and a ``[frozen]``
 table, so that ``make`` still rebuilds the frozen design.
+
+A change for timing that keeps the values and the order at every port is
+made in ``rtl/`` itself, with the report that called for it. The table lists
+each such change since the freeze.
+
+=======================  ==========================================  ===========================
+change                   report that called for it                   check
+=======================  ==========================================  ===========================
+``llr_collector``: a     top-13 sign-off, setup -2.342 ns at the     every testbench run passes
+register between the     slow corner on 96 endpoints, all entries    on the RTL, and the
+head engine's bypass     of the output queue, from ``head`` through  ``latency`` run stays within
+selection and the        about 25 cells of bypass selection and the  its budget (one cycle more
+output queue             queue's write decode                        on bypassed words)
+=======================  ==========================================  ===========================
 
 .. include:: equalizer.rst

@@ -150,11 +150,14 @@ Output
 ~~~~~~
 
 Reads from the reorder buffer take two cycles, so a three-word output queue
-catches them, and a read is issued only when a place is free for it. The
-``m_axis`` outputs come straight from registers that load from that queue
-when they are empty or when ``m_axis_tready`` is 1, so a beat stays unchanged
-until it is taken. A bypassed word appears on ``m_axis`` four cycles after it
-left the engine.
+catches them, and a read is issued only when a place is free for it. A
+bypassed word passes one register on its way to the queue and also holds a
+place from the cycle it leaves the engine's queue. A bypass needs no read in
+flight, so a bypassed word and a read word never reach the queue in the same
+cycle. The ``m_axis`` outputs come straight from registers that load from
+that queue when they are empty or when ``m_axis_tready`` is 1, so a beat
+stays unchanged until it is taken. A bypassed word appears on ``m_axis``
+five cycles after it left the engine.
 
 Sizes
 ~~~~~

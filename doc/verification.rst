@@ -218,7 +218,7 @@ place-and-route jobs. The total is 18.4 s of RTL simulation.
 run                         time    result   figure
 ==========================  ======  =======  ============================
 ``workload``                0.9 s   pass     ``carriers`` 40.0
-``latency``                 0.1 s   pass     ``latency_cycles`` 5437
+``latency``                 0.1 s   pass     ``latency_cycles`` 5438
 ``one_busy``                0.2 s   pass
 ``malformed``               0.7 s   pass
 ``bist``                    1.9 s   pass

@@ -72,6 +72,8 @@ module llr_collector (
 
   logic        head_direct;
   logic        bypass;
+  logic        bypass_pipe;
+  logic [41:0] bypass_data_pipe;
   logic        read_issue;
   logic        issue;
   logic        issue_last;
@@ -126,7 +128,7 @@ module llr_collector (
   assign head_tag = tag_store[head][tag_read_pointer[head]];
 
   // choose where the head engine's next word comes from
-  assign output_reserved = output_count + {2'b00, read_pipe[0]} + {2'b00, read_pipe[1]};
+  assign output_reserved = output_count + {2'b00, read_pipe[0]} + {2'b00, read_pipe[1]} + {2'b00, bypass_pipe};
   assign output_room     = output_reserved < 3'(OUTPUT_DEPTH);
   assign head_direct     = region_empty[head] && read_pipe == 2'b00;
   assign bypass          = queue_count[head] != 3'd0 && head_direct && output_room;
@@ -238,10 +240,26 @@ module llr_collector (
     end
   end
 
+  // Register a bypassed word before the output queue. The head engine's
+  // selection and the queue's write decode together missed the clock by
+  // 2.3 ns at the top, and a bypass needs no read in flight, so the
+  // registered word never meets a buffer read at the queue.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bypass_pipe      <= 1'b0;
+      bypass_data_pipe <= '0;
+    end else begin
+      bypass_pipe <= bypass;
+      if (bypass) begin
+        bypass_data_pipe <= {issue_last, head_tag, queue_head[head]};
+      end
+    end
+  end
+
   // queue words for the port
-  assign output_push      = bypass || read_pipe[1];
-  assign output_push_data = bypass ? {issue_last, head_tag, queue_head[head]}
-                                   : {read_last_pipe[1], read_tag_pipe[1], buffer_read_data};
+  assign output_push      = bypass_pipe || read_pipe[1];
+  assign output_push_data = bypass_pipe ? bypass_data_pipe
+                                        : {read_last_pipe[1], read_tag_pipe[1], buffer_read_data};
   assign output_pop       = output_count != 3'd0 && (!m_axis_tvalid || m_axis_tready);
 
   word_queue #(
@@ -315,6 +333,6 @@ module llr_collector (
 
   assign bursts_pending = bursts_held != 5'd0;
   assign quiet = queue_count == '0 && region_empty == 4'b1111 && output_count == 3'd0
-                 && read_pipe == 2'b00 && !m_axis_tvalid;
+                 && read_pipe == 2'b00 && !bypass_pipe && !m_axis_tvalid;
 
 endmodule

@@ -27,7 +27,7 @@ both levels. Every miss stands in `signoff/pending` with its figure.
 | core clock at slow, 1.08 V, 125 C | 117 MHz (8.547 ns), 250 ps setup and 50 ps hold uncertainty, 5% OCV | engine: setup +0.076 ns (slow), hold +0.063 ns (fast), every mode; top: setup -5.868 ns, hold -0.231 ns, open; flat: setup -5.868 ns, hold -0.529 ns, open | engine-8, top-12 |
 | scan shift | 25 MHz (40 ns) | engine: setup +9.35 ns, hold +0.063 ns | engine-8 sign-off |
 | carriers at four lanes | 40 | 40, the workload's offered rate, sustained | bench `workload` |
-| latency, last sample to last LLR, an engine free | 7,000 cycles at most | 5,437 cycles | bench `latency` |
+| latency, last sample to last LLR, an engine free | 7,000 cycles at most | 5,438 cycles | bench `latency` |
 | engine occupancy per burst | 6,500 cycles at most | 5,418 cycles | DFSE schedule, engine guide |
 | cycles per symbol per pass at four lanes | 24 | 20 lane cycles; one pass advances every 40 (two passes interleaved), open | DFSE schedule |
 | engine logic cells | 16,000 planned (limit 48,000) | 31,131 | engine-8 sign-off |
