@@ -227,6 +227,11 @@ def decap(args):
         ("worst_tile", f"{where(worst)}, {100 * worst_ratio:.2f}%"),
         ("result", "PASS" if ok else "FAIL"),
     ])
+    lines += ["", "Every tile, by row from the south and column from the west", "",
+              "column  row  x (um)  y (um)  cells (um2)  decap (um2)  decap (%)"]
+    lines += [f"{key[0]:6d}  {key[1]:3d}  {layout.core[0] + key[0] * size:7.2f}  {layout.core[1] + key[1] * size:7.2f}"
+              f"  {areas[0]:11.1f}  {areas[1]:11.1f}  {100 * areas[1] / areas[0]:9.2f}"
+              for key, areas in sorted(judged.items(), key=lambda item: (item[0][1], item[0][0]))]
     if failing:
         lines += ["", "Tiles under the limit, worst first", ""]
         lines += [f"{where(key)}  {100 * ratio:.2f}%  decap {tiles[key][1]:.1f} um2  cells {tiles[key][0]:.1f} um2"
@@ -339,6 +344,12 @@ def spares(args):
         ("untied_inputs", len(loose)),
         ("result", "PASS" if ok else "FAIL"),
     ])
+    lines += ["", "Spare groups, for an ECO to find them", "", "group  x (um)  y (um)  gates"]
+    for number in sorted(groups):
+        group = sorted(groups[number], key=lambda cell: cell["name"])
+        x = sum(cell["x"] for cell in group) / len(group)
+        y = sum(cell["y"] for cell in group) / len(group)
+        lines.append(f"{number:5d}  {x:7.1f}  {y:7.1f}  " + " ".join(f"{cell['name']} ({cell['master']})" for cell in group))
     if far:
         lines += ["", "Flops out of reach", ""] + [f"{flop}  {distance:.1f} um  nearest {spare}"
                                                     for distance, flop, spare in far[:50]]
