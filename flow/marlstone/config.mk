@@ -88,7 +88,7 @@ export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/marlstone/pre_cts.tcl
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/marlstone/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 

@@ -1,0 +1,78 @@
+# Clock sinks and repair after the tree
+
+# The tree builder leaves a few flops on the upper nets of a tap's tree, beside the buffers that
+# those nets drive. On top-13 one such net ran 1.6 mm along the west strip, and the clock pins
+# on it missed the 150 ps slew limit at the typical corner. Each flop on a net that also drives
+# clock buffers is moved to the output of the nearest of them with room, one level down, where
+# the other flops of the tree are. Clock gates and the engines stay where the tree put them,
+# since their own trees need the earlier clock.
+set block [ord::get_db_block]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers {}
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match clkbuf_* [$inst getName]] && [string match sg13g2_buf_* [$master getName]]} {
+      lappend buffers $inst
+    } elseif {[$master isSequential] && ![string match *gcp* [$master getName]]} {
+      lappend flops $iterm
+    }
+  }
+  if {![llength $buffers]} {
+    continue
+  }
+  foreach iterm $flops {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach buffer $buffers {
+      set output [[$buffer findITerm X] getNet]
+      if {[llength [$output getITerms]] > 8} {
+        continue
+      }
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $output
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "Clock sinks: no buffer with room for [[$iterm getInst] getName] on [$net getName]"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+}
+puts "Clock sinks: $moved flops moved from upper tree nets to a leaf buffer"
+
+# Drive each engine's clock pin from a buffer of its own beside the pin. The tree builder hangs
+# two engines' pins (180 fF each in their views) on one upper net 900 um long, whose slew then
+# reached 190 ps at the clock gates that share it. The buffer takes that load off the long net.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "engine"} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] - 15 * $dbu) / double($dbu)}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set name [$inst getName]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [[$iterm getNet] getName]] -load_pins [get_pins $name/clk] \
+    -location [list $x $y] -buffer_name clkbuf_engine_$name -net_name clknet_engine_$name
+  set net [$iterm getNet]
+  $net setSigType CLOCK
+  puts "Clock sinks: $name clk on [$net getName], driven from ([format %.1f $x], [format %.1f $y])"
+}
+
+source [file join [file dirname [info script]] .. common post_cts.tcl]
