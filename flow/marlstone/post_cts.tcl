@@ -59,20 +59,26 @@ puts "Clock sinks: $moved flops moved from upper tree nets to a leaf buffer"
 # two engines' pins (180 fF each in their views) on one upper net 900 um long, whose slew then
 # reached 190 ps at the clock gates that share it. The buffer takes that load off the long net.
 set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "engine"} {
     continue
   }
   set iterm [$inst findITerm clk]
   set box [$iterm getBBox]
-  set x [expr {([$box xMin] - 15 * $dbu) / double($dbu)}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set name [$inst getName]
-  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [[$iterm getNet] getName]] -load_pins [get_pins $name/clk] \
-    -location [list $x $y] -buffer_name clkbuf_engine_$name -net_name clknet_engine_$name
-  set net [$iterm getNet]
+  set name clkbuf_engine_[$inst getName]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  $buffer setLocation [expr {[$box xMin] - 15 * $dbu}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$iterm getNet]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  puts "Clock sinks: $name clk on [$net getName], driven from ([format %.1f $x], [format %.1f $y])"
+  [$buffer findITerm X] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  puts "Clock sinks: [$inst getName] clk driven by $name"
 }
+global_connect
+detailed_placement
 
 source [file join [file dirname [info script]] .. common post_cts.tcl]
