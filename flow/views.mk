@@ -8,8 +8,12 @@ VIEWS_OUT ?= $(VIEWS_ROOT)/build/views
 VIEWS_SIGNOFF ?= $(VIEWS_ROOT)/build/signoff
 VIEWS_PYTHON ?= python3
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_MODES = func shift bist
 
-.PHONY: views views-engine views-marlstone views-level views-always marlstone-abstract \
+# Port budgets' procedures, which the constraints source
+VIEWS_BUDGETS = /opt/signoff/sdc.tcl
+
+.PHONY: views views-engine views-marlstone views-level views-always views-test marlstone-abstract \
   marlstone-abstract-test pin-order-engine pin-order-marlstone pin-order-test
 
 views: views-engine views-marlstone
@@ -45,6 +49,10 @@ views_cdl = TOP_CDL_SOURCE=$(VIEWS_DATABASE) TOP_CDL=$(1) TOP_ENGINE_CDL=$(VIEWS
   openroad -no_init -exit flow/marlstone/write_cdl.tcl
 endif
 
+# The slow corner's Liberty, and at the top the engine's own view
+VIEWS_SLOW_LIBS = $(VIEWS_STDCELL_SLOW) $(foreach sram,$(VIEWS_SRAMS),$(VIEWS_SRAM_LIBS)/$(sram)_slow_1p08V_125C.lib) \
+  $(if $(filter marlstone,$(VIEWS_LEVEL)),$(VIEWS_OUT)/engine/engine_slow_1p08V_125C.lib)
+
 # Each view and where it comes from
 VIEWS_ITEMS = $(VIEWS_LEVEL).gds=$(VIEWS_SOURCE)/final.gds \
   $(VIEWS_LEVEL).lef=$(VIEWS_SOURCE)/$(VIEWS_LEVEL).lef \
@@ -53,6 +61,7 @@ VIEWS_ITEMS = $(VIEWS_LEVEL).gds=$(VIEWS_SOURCE)/final.gds \
   $(VIEWS_LEVEL)_supplies.v=flow/common/write_netlists.tcl \
   $(VIEWS_LEVEL).cdl=flow/$(VIEWS_LEVEL)/write_cdl.tcl \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LEVEL)_$(corner).spef=$(VIEWS_PARASITICS)/$(corner).spef) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_LEVEL)_$(mode).sdc=flow/common/standalone_sdc.tcl) \
   $(VIEWS_LEVEL)_pins.txt=scripts/pin_order.py
 VIEWS_FILES = $(foreach item,$(VIEWS_ITEMS),$(VIEWS_DIR)/$(firstword $(subst =, ,$(item))))
 
@@ -82,6 +91,10 @@ $(VIEWS_KEYS)/cdl.key: views-always
 
 $(VIEWS_KEYS)/spef_%.key: views-always
 	$(call views_key,$(VIEWS_PARASITICS)/$*.spef)
+
+$(VIEWS_KEYS)/sdc_%.key: views-always
+	$(call views_key,$(addprefix $(VIEWS_ROOT)/constraints/,$(VIEWS_LEVEL).sdc $(VIEWS_LEVEL)_$*.sdc) \
+	  $(VIEWS_ROOT)/flow/common/standalone_sdc.tcl $(VIEWS_BUDGETS) $(VIEWS_SLOW_LIBS))
 
 $(VIEWS_KEYS)/pins.key: views-always
 	$(call views_key,$(VIEWS_DATABASE) $(addprefix $(VIEWS_ROOT)/scripts/,pin_order.py check_pin_order.py) \
@@ -129,6 +142,23 @@ $(VIEWS_DIR)/$(VIEWS_LEVEL)_%.spef: $(VIEWS_KEYS)/spef_%.key
 	@mkdir -p $(@D)
 	cp $(VIEWS_PARASITICS)/$*.spef $@
 
+# Constraints of one mode with the port budgets as numbers, then the check that they read alone
+# as the mode's own constraints do
+views_sdc = cd $(VIEWS_ROOT) && SDC_LEVEL=$(VIEWS_LEVEL) SDC_MODE=$(1) SDC_ROLE=$(2) SDC_STANDALONE=$(3) \
+  SDC_FACTS=$(VIEWS_LOGS)/$(1).facts SDC_NETLIST=$(VIEWS_DIR)/$(VIEWS_LEVEL).v \
+  SDC_SPEF=$(VIEWS_DIR)/$(VIEWS_LEVEL)_slow_1p08V_125C.spef SDC_LIBERTY="$(VIEWS_SLOW_LIBS)" \
+  sta -no_init -no_splash -exit flow/common/standalone_sdc.tcl
+
+$(VIEWS_DIR)/$(VIEWS_LEVEL)_%.sdc: $(VIEWS_KEYS)/sdc_%.key $(VIEWS_DIR)/$(VIEWS_LEVEL).v \
+  $(VIEWS_DIR)/$(VIEWS_LEVEL)_slow_1p08V_125C.spef
+	@echo "views: $(VIEWS_LEVEL) $* constraints"
+	@mkdir -p $(@D) $(VIEWS_LOGS)
+	rm -f $@
+	$(call views_sdc,$*,resolve,$@) > $(VIEWS_LOGS)/$*.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_LOGS)/$*.log; exit 1; }
+	$(call views_sdc,$*,check,$@) > $(VIEWS_LOGS)/$*_check.log 2>&1 \
+	  || { rm -f $@; tail -20 $(VIEWS_LOGS)/$*_check.log; exit 1; }
+	@grep -h "^sdc:.* \(clock\|constrained\)\|^PASS" $(VIEWS_LOGS)/$*_check.log
+
 # Pin order of the finished level, held to its floorplan
 $(VIEWS_DIR)/$(VIEWS_LEVEL)_pins.txt: $(VIEWS_KEYS)/pins.key
 	@mkdir -p $(@D)
@@ -151,7 +181,7 @@ $(VIEWS_DIR)/$(VIEWS_LEVEL)_views.txt: $(VIEWS_FILES) $(VIEWS_ROOT)/flow/views.m
 views-always:
 
 # Keep the keys, which make would take for intermediate files of the pattern rules
-.PRECIOUS: $(VIEWS_KEYS)/spef_%.key
+.PRECIOUS: $(VIEWS_KEYS)/spef_%.key $(VIEWS_KEYS)/sdc_%.key
 
 # The top's abstract and timing views, written as the engine's own flow writes the engine's
 TOP_VIEW_SOURCE ?= $(TOP_OUT)/final.odb
@@ -193,6 +223,18 @@ marlstone-abstract-test: $(TOP_OUT)/marlstone.lef
 	  > $(TOP_BUILD)/abstract-test/check.log 2>&1; then echo "marlstone: the check passed a VDD pin on TopMetal1"; exit 1; fi
 	@grep "FLW-0052" $(TOP_BUILD)/abstract-test/check.log
 	@echo "marlstone: the check caught the VDD pin on TopMetal1"
+
+# The stand-alone check must fail on the engine's constraints without one port's output delay
+VIEWS_TEST = $(VIEWS_OUT)/test
+views-test: $(VIEWS_OUT)/engine/engine_func.sdc
+	@mkdir -p $(VIEWS_TEST)
+	grep -v 'set_output_delay .*\[get_ports {llr_data\[3\]}\]' $< > $(VIEWS_TEST)/engine_func.sdc
+	@if cmp -s $< $(VIEWS_TEST)/engine_func.sdc; then echo "views: the altered copy equals the constraints"; exit 1; fi
+	@echo "views: checking constraints without llr_data[3]'s output delay, which must fail"
+	@if $(call views_sdc,func,check,$(VIEWS_TEST)/engine_func.sdc) > $(VIEWS_TEST)/check.log 2>&1; then \
+	  echo "views: the check passed constraints without an output delay"; exit 1; fi
+	@grep "missing_set_output_delay llr_data\[3\]\|^FAIL" $(VIEWS_TEST)/check.log
+	@echo "views: the check caught the missing output delay"
 
 # Pin order from a level's placed database, held to the order of its floorplan
 PIN_ORDER_OUT = $(VIEWS_ROOT)/build/pin_order
