@@ -12,6 +12,11 @@ ASTRAY = ("unplaced", "inside", "corner")
 BIT_RE = re.compile(r"^(.*)\[(\d+)\]$")
 
 
+def fail(message):
+    print(f"FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
 def read_report(path):
     """Pins of each edge in their order, and the pins on no edge."""
     edges = {edge: [] for edge in EDGES}
@@ -24,20 +29,20 @@ def read_report(path):
             astray.append(fields[4])
             continue
         if len(fields) != 5 or fields[0] not in EDGES or not re.fullmatch(r"\d+", fields[3]):
-            sys.exit(f"FAIL: {path} line {number} is not 'edge layer position_um order pin': {line}")
+            fail(f"{path} line {number} is not 'edge layer position_um order pin': {line}")
         try:
             position = float(fields[2])
         except ValueError:
-            sys.exit(f"FAIL: {path} line {number} has no position: {line}")
+            fail(f"{path} line {number} has no position: {line}")
         edges[fields[0]].append((int(fields[3]), position, fields[1], fields[4]))
     for edge, pins in edges.items():
         pins.sort()
         if [pin[0] for pin in pins] != list(range(1, len(pins) + 1)):
-            sys.exit(f"FAIL: {path}: the {edge} edge's order does not count 1, 2, 3 and so on")
+            fail(f"{path}: the {edge} edge's order does not count 1, 2, 3 and so on")
         positions = [pin[1] for pin in pins]
         falling = edge in ("west", "east")
-        if any((a <= b) if falling else (a >= b) for a, b in zip(positions, positions[1:])):
-            sys.exit(f"FAIL: {path}: the {edge} edge's order does not follow the positions")
+        if any((first <= second) if falling else (first >= second) for first, second in zip(positions, positions[1:])):
+            fail(f"{path}: the {edge} edge's order does not follow the positions")
     return edges, astray
 
 
@@ -66,12 +71,14 @@ def main():
     # Read the report and the floorplan's pin lists
     print(f"pin_order: checking {args.report} against {args.targets}")
     edges, astray = read_report(args.report)
+    if not any(edges.values()) and not astray:
+        fail(f"{args.report} holds no pin")
     pins = tomllib.loads(Path(args.targets).read_text()).get("pins")
     if not pins:
-        sys.exit(f"FAIL: {args.targets} has no [pins] table")
+        fail(f"{args.targets} has no [pins] table")
     planned = [edge for edge in EDGES if edge in pins]
     if not planned:
-        sys.exit(f"FAIL: {args.targets} lists no edge under [pins]")
+        fail(f"{args.targets} lists no edge under [pins]")
     names = {pin[3] for pinned in edges.values() for pin in pinned} | set(astray)
 
     # Compare each edge's pins with the floorplan's order
@@ -105,12 +112,13 @@ def main():
     if stray:
         problems.append(f"{len(stray)} pins in no list of the floorplan, such as {stray[0]}")
 
+    # Report each difference, then the verdict
     for problem in problems:
         print(f"pin_order: {problem}")
     total = sum(len(pinned) for pinned in edges.values())
     if problems:
         count = f"{len(problems)} difference" + ("s" if len(problems) > 1 else "")
-        sys.exit(f"FAIL: pin order of {args.report} differs from {args.targets}, {count}")
+        fail(f"pin order of {args.report} differs from {args.targets}, {count}")
     print(f"PASS: pin order, {total} pins on {len(planned)} edges as {args.targets} orders them")
 
 

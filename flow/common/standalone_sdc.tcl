@@ -1,8 +1,7 @@
 # Stand-alone constraints
 
-# Run by sta twice for each level and mode. The first session reads the mode's own SDC and
-# writes it out with every port budget resolved. The second reads that file alone and must
-# find the same clocks, the same constrained ports and the same slack.
+# Run by sta twice for each level and mode, once to resolve the mode's own SDC and once to
+# read the result alone.
 set level $::env(SDC_LEVEL)
 set mode $::env(SDC_MODE)
 set role $::env(SDC_ROLE)
@@ -120,6 +119,7 @@ if {$role eq "resolve"} {
   close $output
   step "wrote $standalone"
 
+  # Record the original's facts
   set output [open $facts_file w]
   puts $output [join [facts] "\n"]
   close $output

@@ -115,6 +115,7 @@ set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patter
 extract_parasitics -ext_model_file $rules
 puts "views: parasitics extracted from the routing with $rules"
 
+# Write the model with the clocks propagated through the tree
 set_propagated_clock [all_clocks]
 write_timing_model -library_name marlstone_$view -cell_name marlstone $output
 puts "views: wrote $output ($view corner) from $source"
