@@ -185,7 +185,7 @@ views-always:
 
 # The top's abstract and timing views, written as the engine's own flow writes the engine's
 TOP_VIEW_SOURCE ?= $(TOP_OUT)/final.odb
-TOP_VIEW_INPUTS = $(TOP_ROOT)/flow/marlstone/write_views.tcl \
+TOP_VIEW_INPUTS = $(TOP_ROOT)/flow/marlstone/write_views.tcl $(TOP_ROOT)/flow/common/spef_scale.tcl \
   $(addprefix $(TOP_ROOT)/constraints/,marlstone.sdc marlstone_func.sdc) \
   $(foreach corner,slow typ fast,$(TOP_ENGINE_VIEWS)/engine_$(corner).lib)
 TOP_VIEW_KEY = $(VIEWS_OUT)/keys/marlstone/abstract.key

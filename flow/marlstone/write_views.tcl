@@ -98,8 +98,10 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 puts "views: constraints/marlstone_func.sdc read, $skipped_drivers set_driving_cell left out"
 
-# Extract the routed top
-# The kit has one set of extraction rules, which sign-off uses at every corner.
+# Extract the routed top, scaled as sign-off scales it
+# The kit has one set of extraction rules, whose capacitance sign-off scales by 1.12 at the slow
+# corner and 0.88 at the fast one. extract_parasitics alone leaves the timing unannotated, so
+# the result goes through a SPEF that the session reads back, as the engine's views do.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -111,9 +113,18 @@ if {!$routed || ![llength [get_cells -quiet clkbuf_*]]} {
   utl::error FLW 56 "$source has no routing or no clock tree, and the top's views need both"
 }
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] .. common spef_scale.tcl]
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
-puts "views: parasitics extracted from the routing with $rules"
+set spef [file rootname $output]_extracted.spef
+write_spef $spef
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $view]
+::scale_spef $spef [file rootname $output].spef $scale
+file delete $spef
+read_spef [file rootname $output].spef
+report_parasitic_annotation
+puts "views: parasitics extracted from the routing with $rules, capacitance times $scale"
 
 # Write the model with the clocks propagated through the tree
 set_propagated_clock [all_clocks]
