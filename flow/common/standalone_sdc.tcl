@@ -114,7 +114,8 @@ if {$role eq "resolve"} {
   puts $output "# Written by flow/common/standalone_sdc.tcl with write_sdc from [join $sources {, }],"
   puts $output "# on the netlist [string map $inside $::env(SDC_NETLIST)] with the parasitics\
     [string map $inside $::env(SDC_SPEF)]."
-  puts $output "# Port budgets count from the clock pin of the register named by -reference_pin."
+  puts $output "# Port budgets count from the clock pin of the register named by -reference_pin, the one"
+  puts $output "# nearest the mean clock arrival at the slow corner. Times are in ns, capacitances in pF."
   puts -nonewline $output $body
   close $output
   step "wrote $standalone"
