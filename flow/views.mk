@@ -224,7 +224,8 @@ marlstone-abstract-test: $(TOP_OUT)/marlstone.lef
 	@grep "FLW-0052" $(TOP_BUILD)/abstract-test/check.log
 	@echo "marlstone: the check caught the VDD pin on TopMetal1"
 
-# The stand-alone check must fail on the engine's constraints without one port's output delay
+# The stand-alone check must fail on the engine's constraints without one port's output delay,
+# and on constraints that source another file
 VIEWS_TEST = $(VIEWS_OUT)/test
 views-test: $(VIEWS_OUT)/engine/engine_func.sdc
 	@mkdir -p $(VIEWS_TEST)
@@ -235,6 +236,12 @@ views-test: $(VIEWS_OUT)/engine/engine_func.sdc
 	  echo "views: the check passed constraints without an output delay"; exit 1; fi
 	@grep "missing_set_output_delay llr_data\[3\]\|^FAIL" $(VIEWS_TEST)/check.log
 	@echo "views: the check caught the missing output delay"
+	@echo "views: checking constraints that source the original, which must fail"
+	{ echo "source constraints/engine_func.sdc"; cat $<; } > $(VIEWS_TEST)/engine_func_sourcing.sdc
+	@if $(call views_sdc,func,check,$(VIEWS_TEST)/engine_func_sourcing.sdc) > $(VIEWS_TEST)/sourcing.log 2>&1; then \
+	  echo "views: the check passed constraints with a source line"; exit 1; fi
+	@grep "^FAIL.*sources another file" $(VIEWS_TEST)/sourcing.log
+	@echo "views: the check caught the source line"
 
 # Pin order from a level's placed database, held to the order of its floorplan
 PIN_ORDER_OUT = $(VIEWS_ROOT)/build/pin_order
