@@ -61,7 +61,7 @@ def main():
     name = block.getName()
     lines = [f"# Pin order of {name}, written by scripts/pin_order.py from {args.database}",
              "# West and east edges run from north to south, north and south edges from west to east",
-             f"# Supply pins left out: {supplies}",
+             f"# {supplies} supply pins left out",
              "# edge layer position_um order pin"]
     for edge in EDGES:
         for order, (along, layers, pin) in enumerate(placed[edge], start=1):
