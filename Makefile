@@ -17,6 +17,7 @@ help:
 	@echo "make ci                the checks that continuous integration runs"
 	@echo "make signoff           both levels to GDS, the full sign-off and the own checks"
 	@echo "make own-checks        the project's own checks on the built levels, and their failing tests"
+	@echo "make views             hand-off views of both levels in build/views, after make signoff"
 
 # Reference model, generated ROMs and cases
 model:
@@ -41,6 +42,7 @@ mutants:
 ci-flow:
 	$(MAKE) engine-place ENGINE_CORES=$(THREADS)
 	$(MAKE) engine-check engine-check-test
+	$(MAKE) pin-order-engine pin-order-test
 	$(MAKE) engine-early
 	$(MAKE) engine-abstract ENGINE_ABSTRACT_SOURCE=$(CURDIR)/build/engine/out/placed.odb
 	$(MAKE) marlstone-synth
@@ -68,7 +70,7 @@ ci:
 signoff:
 	@mkdir -p build/logs
 	@status=0; \
-	for step in engine-gds engine-abstract signoff-engine marlstone-gds signoff-marlstone own-checks; do \
+	for step in engine-gds engine-abstract signoff-engine marlstone-gds signoff-marlstone own-checks views; do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step > build/logs/$$step.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	  echo "$$result $$step" | tee -a build/logs/summary.new; \
@@ -150,6 +152,7 @@ pin-grid-test:
 -include flow/gatesim.mk
 -include flow/flat.mk
 -include flow/fill.mk
+-include flow/views.mk
 
 clean:
 	rm -rf build/*
