@@ -1096,6 +1096,15 @@ module marlstone_tb;
   // reads out in one run after the last pass.
   localparam int READOUT_WORD = 52;
 
+  // Three words hold five LLR triples, so the packing repeats every three words.
+  localparam int PACKING_WORDS = 3;
+
+  // The collector's stop requests can space the words of a read-out, so a
+  // sweep ends at the edge that takes word READOUT_WORD + PACKING_WORDS
+  // rather than after a fixed number of edges.
+  localparam int SWEEP_LIMIT = 40;
+  localparam longint unsigned STEP_CYCLES = 20000;
+
   // Enter test mode through a core reset
   task automatic enter_test_mode();
     assert_core_reset();
@@ -1122,7 +1131,6 @@ module marlstone_tb;
     clk_stopped = 1'b1;
     @(negedge clk);
     #(clk_period_ns / 4.0);
-    note("rst_n pulsed with clk stopped");
     rst_n = 1'b0;
     source.close();
     sink.flush();
@@ -1133,41 +1141,72 @@ module marlstone_tb;
     wait_cycles(4);
   endtask
 
+  // Stop clk a number of edges after an engine's read-out has reached word READOUT_WORD
+  task automatic reset_in_readout(input int first, input int engine, input int offset, output bit sweep_done);
+    bit aborted;
+    longint unsigned target;
+    target = sink.taken_beats + longint'(BURST_WORDS * engine + READOUT_WORD);
+    fork
+      source.send_list(id_range(first, 4), GAP_NONE, aborted);
+      begin
+        while (sink.taken_beats < target) begin
+          @(posedge clk);
+        end
+        wait_cycles(offset);
+        sweep_done = sink.taken_beats >= target + PACKING_WORDS;
+        note($sformatf("rst_n pulsed with clk stopped %0d edges after word %0d of burst %0d, %0d words taken",
+                       offset, READOUT_WORD, engine, sink.word));
+        stopped_clock_reset();
+      end
+    join
+  endtask
+
+  // Read the reset values and check one burst from each engine
+  task automatic check_after_reset(input int first);
+    bit aborted;
+    expect_reset_values();
+    configure(SETTINGS_A);
+    source.send_list(id_range(first, 4), GAP_NONE, aborted);
+    wait_drained(12000);
+    expect_counts(4, 0);
+  endtask
+
   // Reset each engine in turn while it reads out, and check every engine's next burst
   // In functional use each engine's reset synchronizer holds its reset over two
   // clk edges. Test mode passes rst_n straight through, so only there can a
-  // reset start and end with no clk edge inside it.
+  // reset start and end with no clk edge inside it. The resets step over every
+  // edge of a packing period, so that each one finds the read-out at another
+  // point of the pipeline.
   task automatic run_test_mode_reset();
     int first;
-    bit aborted;
-    longint unsigned target;
-    watchdog_cycles = cycle + 80000;
+    int steps = 0;
+    bit sweep_done;
     first = add_case("static");
 
     note("test mode entered through a core reset");
+    watchdog_cycles = cycle + STEP_CYCLES;
     enter_test_mode();
     configure(SETTINGS_A);
 
     for (int engine = 0; engine < 4; engine++) begin
-      note($sformatf("four bursts, clk stopped at word %0d of burst %0d", READOUT_WORD, engine));
-      target = sink.taken_beats + longint'(BURST_WORDS * engine + READOUT_WORD);
-      fork
-        source.send_list(id_range(first, 4), GAP_NONE, aborted);
-        begin
-          while (sink.taken_beats < target) begin
-            @(posedge clk);
-          end
-          stopped_clock_reset();
+      note($sformatf("clk stopped from word %0d to word %0d of burst %0d, one edge later each time",
+                     READOUT_WORD, READOUT_WORD + PACKING_WORDS, engine));
+      sweep_done = 1'b0;
+      for (int offset = 0; !sweep_done; offset++) begin
+        if (offset == SWEEP_LIMIT) begin
+          fail($sformatf("words %0d to %0d of burst %0d took more than %0d edges",
+                         READOUT_WORD, READOUT_WORD + PACKING_WORDS, engine, SWEEP_LIMIT));
+          break;
         end
-      join
 
-      note("four bursts after the reset");
-      expect_reset_values();
-      configure(SETTINGS_A);
-      source.send_list(id_range(first + 4, 4), GAP_NONE, aborted);
-      wait_drained(12000);
-      expect_counts(4, 0);
+        // Stop in the read-out, then check the next four bursts
+        watchdog_cycles = cycle + STEP_CYCLES;
+        reset_in_readout(first, engine, offset, sweep_done);
+        check_after_reset(first + 4);
+        steps++;
+      end
     end
+    note($sformatf("%0d resets with clk stopped", steps));
 
     note("back to functional mode");
     leave_test_mode();
