@@ -98,7 +98,12 @@ module stream_sink (
   endfunction
 
   // Forget the bursts that a core reset lost
+  // A burst cut by the reset still reports the wrong words taken before it.
   function automatic void flush();
+    if (wrong_words > 0) begin
+      fail($sformatf("burst %0d: %0d of its first %0d words differ from the model before a reset",
+                     pending[0].id, wrong_words, word));
+    end
     pending.delete();
     word = 0;
     wrong_words = 0;
