@@ -36,8 +36,10 @@ A burst that the testbench sends is entered in the scoreboard when its last
 beat is taken, provided that it is well-formed by the rules of the Sample
 input section. Every ``m_axis`` beat is compared with the model's word for the
 oldest burst entered (``tdata``, ``tuser`` and ``tlast``), and a burst with
-any wrong word is reported with its first wrong word. The time of the last
-beat in and the last beat out gives each burst's latency.
+any wrong word is reported with its first wrong word. A burst that a core
+reset cuts short is reported too if a word taken before the reset was wrong.
+The time of the last beat in and the last beat out gives each burst's
+latency.
 
 These checks are active in every run:
 
@@ -174,13 +176,17 @@ choices of the runs that make any. ``+period_ns`` sets the ``clk`` period,
      -
    * - ``test_mode_reset``
      - Test mode is entered through a core reset, and four bursts are sent
-       back to back. Once word 52 of burst ``e`` has been taken, ``clk`` is
-       held low and ``rst_n`` is pulsed for 8 ``clk`` periods with no
-       ``clk`` edge inside the pulse. This is done for ``e`` from 0 to 3, so
-       that each engine is reset while it reads out the second half of its
-       burst. After each pulse the reset values must read back, and four
-       more bursts, one for each engine, must match the model. The run
-       returns to functional mode through a core reset.
+       back to back. While burst ``e`` is read out, ``clk`` is held low and
+       ``rst_n`` is pulsed for 8 ``clk`` periods with no ``clk`` edge inside
+       the pulse. The first pulse follows the ``clk`` edge that takes word 52
+       of the burst, and each further pulse comes one edge later, in a new
+       set of four bursts, until the edge that takes word 55. Three words
+       hold five LLR triples, so the pulses step through a whole packing
+       period, whatever spacing the collector's stop requests give the
+       words. This is done for ``e`` from 0 to 3, with 36 pulses in all.
+       After each pulse the reset values must read back, and four more
+       bursts, one for each engine, must match the model. The run returns to
+       functional mode through a core reset.
      - R12
      -
 
@@ -211,29 +217,33 @@ Results
 -------
 
 The runs below were measured by the sign-off tool's bench check on the RTL,
-built with Verilator 5.046 and run on two cores of a machine shared with
-place-and-route jobs. The total is 18.4 s of RTL simulation.
+built with Verilator 5.046 and run on three cores of a machine shared with
+place-and-route jobs. The total is 27.1 s of RTL simulation.
 
 ==========================  ======  =======  ============================
 run                         time    result   figure
 ==========================  ======  =======  ============================
-``workload``                0.9 s   pass     ``carriers`` 40.0
+``workload``                1.0 s   pass     ``carriers`` 40.0
 ``latency``                 0.1 s   pass     ``latency_cycles`` 5438
-``one_busy``                0.2 s   pass
-``malformed``               0.7 s   pass
-``bist``                    1.9 s   pass
-``cfgchange``               0.5 s   pass
-``resets +seed=1``          4.3 s   pass
-``resets +seed=2``          4.0 s   pass
-``backpressure +seed=1``    0.8 s   pass
-``backpressure +seed=2``    1.0 s   pass
-``regs_tap``                1.1 s   pass
+``one_busy``                0.3 s   pass
+``malformed``               0.8 s   pass
+``bist``                    2.1 s   pass
+``cfgchange``               0.6 s   pass
+``resets +seed=1``          4.7 s   pass
+``resets +seed=2``          4.1 s   pass
+``backpressure +seed=1``    1.0 s   pass
+``backpressure +seed=2``    0.9 s   pass
+``regs_tap``                8.6 s   pass
 ``channels``                2.8 s   pass
-total                       18.4 s
+total                       27.1 s
 ==========================  ======  =======  ============================
 
 The ``regs_tap`` time includes the ``test_mode_reset`` steps, which take
-about 48,000 of its 57,000 ``clk`` cycles.
+about 427,000 of its 437,000 ``clk`` cycles, or 11,900 for each pulse with
+its eight bursts. With one pulse for each engine they took
+48,000 cycles. The other eleven runs took 18.5 s together, against 17.3 s
+in the measurement before the change, so nearly all of the increase comes
+from the added pulses.
 
 The ``carriers`` figure equals the offered rate of the ``workload`` case,
 because the block keeps up with it. It shows that 40 carriers are carried,
@@ -245,10 +255,12 @@ settings-change case compared with the output for unchanged settings, and
 hand-made faults in the RTL for ``tdo`` outside shift, a withdrawn or changed
 ``m_axis`` beat, a read taken over a pending answer, the refused bit, the
 input ready after reset, the divider cleared asynchronously and the reset
-path in test mode. The ``test_mode_reset`` steps fail on the sign-off tool's
-mutant that leaves engine 1's one-cycle triple pulse in the merge without a
-reset, because all 70 words of engine 1's next burst then differ from the
-model.
+path in test mode. The check of a burst cut short by a reset was seen to
+fail on a flipped bit in an expected word of the burst that
+``test_mode_reset`` cuts. The ``test_mode_reset`` steps fail on the sign-off
+tool's mutant that leaves engine 1's one-cycle triple pulse in the merge
+without a reset, because all 70 words of engine 1's next burst then differ
+from the model.
 
 Mutation testing
 ----------------
@@ -257,7 +269,7 @@ The sign-off tool's mutants check draws 30 mutants over all modules and 20
 more in control logic. The runs catch 26 of the 30 and 15 of the 20, against
 bars of 26 and 14. You can repeat the check with::
 
-    signoff run signoff/marlstone.toml -j 2 --only lock,design,bench,mutants,coverage --out DIR
+    signoff run signoff/marlstone.toml -j 3 --only lock,design,bench,mutants,coverage --out DIR
 
 The ``test_mode_reset`` steps catch the mutant that takes the reset away from
 the merge's one-cycle triple pulse (``u_engine1.u_merge.triple_valid``). In
@@ -267,10 +279,24 @@ it is still held in reset, so the mutant changes nothing there. It shows only
 after a reset with no ``clk`` edge inside it, and only test mode allows one,
 because there ``rst_n`` passes straight through.
 
+Such a reset catches the mutant only if it comes while the pulse is 1. During
+the read-out the merge hands its triples to the packer in runs, with gaps of
+up to four cycles that the collector's stop requests make, and where the gaps
+fall depends on the traffic before the burst. The steps therefore pulse the
+reset after every ``clk`` edge from word 52 to word 55 of each engine's
+read-out, nine edges for each engine. Earlier they pulsed it once, after the
+edge that takes word 52, and that edge fell into a gap once the collector's
+bypass path gained a register. In ``regs_tap`` the pulses at edges 4 to 8
+after word 52 of engine 1 catch the mutant, and those at edges 0 to 3 do
+not.
+
 The four survivors over all modules change nothing at the ports, for the
 reasons below. For each of them, ``m_axis`` and ``s_axis_tready`` were traced
 in every cycle of all twelve runs, and the trace matched that of the
-unmutated design.
+unmutated design. These traces were taken before the ``test_mode_reset``
+steps gained their 36 pulses and were not repeated. None of the four
+mutants touches a reset, so the added pulses are not expected to change
+them.
 
 .. list-table::
    :header-rows: 1
