@@ -39,7 +39,7 @@ both levels. Every miss stands in `signoff/pending` with its figure.
 | spares | 1% of cell area, within 150 um of every flip-flop | engine: 1.09%, worst 82.5 um; top: 1.43%, worst 123.1 um | engine-8, top-12, own script |
 | fill | PDK fill on every layer, steps within 15 points | engine: largest step 12.0 points, TopMetal2 left to the top (open); top: largest step 11.7 points, Activ 34.90% against 35%, open | engine-8, top-12, own script |
 | DRC, LVS, antennas | clean on the merged GDS with fill | engine: LVS clean, no antenna fault, DRC only TM2.c (open); top: routing clean, one antenna net, 2,049 DRC markers (1 Activ density, 2,048 off-grid pins inside the kit's memories), LVS 12 of 13 items | engine-8, top-12 |
-| testbench | 12 runs pass, mutants caught | 12 of 12 pass on RTL and on both netlists; engine mutants pass, top 25 of 30 (26 needed), open | engine-8 sign-off, CI |
+| testbench | 12 runs pass, mutants caught | 12 of 12 pass on RTL and on both netlists; engine mutants pass, top 26 of 30 (26 needed) | engine-8 sign-off, CI |
 | coverage | 90% lines and branches | 99.6% lines, 98.7% branches | CI |
 | scan, reset and BIST on the final netlists | shown by simulation | 8 chains (engine 620 and 621, top 2,731 to 2,736 flip-flops) shift, no control output unknown after reset, BIST passes on all ten memories | engine-8, top-12, own scripts |
 
