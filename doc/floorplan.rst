@@ -70,9 +70,20 @@ pins. The regions are released after global placement so that the detailed
 placer and repair can move cells. Without them the collector spread about
 2 mm down the east strip.
 
-TopMetal2 carries horizontal power straps over the whole die. TopMetal1
-straps in the side strips carry current north and south, and each engine's
-TopMetal1 supply pins are joined from TopMetal2 by vias. Five taps per rail
-on TopMetal2 along the north edge and five along the south edge are the IR
-analysis's only sources. Their coordinates are in the top's sign-off
-configuration.
+TopMetal2 carries horizontal power straps over the whole die, 16 um wide, in
+a pattern that repeats every 226.405 um (a quarter of the engines' pitch), so
+that every engine sees the same straps and keeps its own TopMetal2 fill clear
+of them. Both levels read the pattern from
+``flow/common/topmetal2_straps.txt``. TopMetal1 straps in the side strips
+carry current north and south, and each engine's TopMetal1 supply pins are
+joined from TopMetal2 by vias. Five taps per rail in total, three on the north
+edge and two on the south edge, are the IR analysis's only sources.
+
+======  ===================================  ===================================
+rail    north edge (x, y in um)              south edge (x, y in um)
+======  ===================================  ===================================
+VDD     (440.80, 3871.92), (1322.40,         (661.20, 23.04), (1983.60, 23.04)
+        3871.92), (2204.00, 3871.92)
+VSS     (440.80, 3928.53), (1322.40,         (661.20, 79.64), (1983.60, 79.64)
+        3928.53), (2204.00, 3928.53)
+======  ===================================  ===================================
