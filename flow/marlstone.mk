@@ -31,7 +31,7 @@ TOP_PLAN_INPUTS = $(TOP_ROOT)/scripts/floorplan_top.py $(TOP_ROOT)/flow/marlston
   $(wildcard $(TOP_ENGINE_VIEWS)/engine_*.lib)
 TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_ROOT)/flow/marlstone/,macros.tcl zones.tcl rows.tcl pdn.tcl check_straps.tcl scan_replace.tcl) \
   $(addprefix $(TOP_ROOT)/flow/common/,scan_common.tcl make_tracks.tcl fastroute.tcl topmetal2_straps.tcl topmetal2_straps.txt)
-TOP_PLACE_INPUTS = $(addprefix $(TOP_ROOT)/flow/marlstone/,scan_stitch.tcl release_zones.tcl place_repair.tcl buffer_sizing.tcl) \
+TOP_PLACE_INPUTS = $(addprefix $(TOP_ROOT)/flow/marlstone/,scan_stitch.tcl release_zones.tcl place_repair.tcl buffer_sizing.tcl pre_resize.tcl fanout_trees.tcl) \
   $(addprefix $(TOP_ROOT)/flow/common/,place_repair.tcl buffer_chains.tcl spares.tcl free_sites.tcl decap.tcl)
 TOP_CTS_INPUTS = $(TOP_ROOT)/flow/marlstone/post_cts.tcl $(TOP_ROOT)/flow/common/post_cts.tcl $(TOP_ROOT)/flow/common/clock_fanout.tcl $(TOP_ROOT)/flow/marlstone/pre_cts.tcl $(TOP_ROOT)/flow/marlstone/clock_trunk.tcl
 TOP_ROUTE_INPUTS = $(addprefix $(TOP_ROOT)/flow/common/,route_settings.tcl decap.tcl) $(TOP_ROOT)/flow/marlstone/route_settings.tcl

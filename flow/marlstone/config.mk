@@ -72,7 +72,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/marlstone/place_repair.tcl
 
 # Placement
 export BUFFER_PORTS_ARGS = -buffer_cell sg13g2_buf_4
-export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/marlstone/buffer_sizing.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/marlstone/pre_resize.tcl
 # The cells are few for the area that the engine column leaves, so the placer spreads them
 # no thinner than this
 export PLACE_DENSITY = 0.45
