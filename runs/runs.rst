@@ -65,6 +65,12 @@ engine-9    engine    routed, ECO, TopMetal2     +0.012    0.00       +0.034    
                       SIGNOFF PASS
 top-13      top       fitted wire RC, ECO on,    -2.342    -65.3      met       0         0      see           ``closure.rst``
                       full sign-off                        (96 ends)                             report
+engine-10   engine    rebuilt on a new machine,  +0.012    0.00       +0.034    0         0      732,420       ``third_pass.rst``
+                      views with extracted
+                      parasitics: SIGNOFF PASS
+top-14      top       collector register, clock  -2.245    -14.2      +0.049    0         0      277,701       ``third_pass.rst``
+                      sinks, ECO on, full                  (23 ends)
+                      sign-off
 ==========  ========  =========================  ========  =========  ========  ========  =====  ============  ===========================
 
 Modes ``bist`` read the same slack as ``func`` at both levels, and ``shift``
