@@ -77,6 +77,17 @@ Leaving the small buffers unused instead made the repairs take the delay
 cells as their weakest buffer. The top's ports are buffered with
 ``sg13g2_buf_4``.
 
+Sizing did not reach the fanout buffers that the placement repair builds
+for high-fanout nets, which on top-14 still drove the core reset through
+single ``sg13g2_buf_1`` cells up to 1 mm apart (recovery -0.201 ns) and the
+lane queues' read pointers through chains of three (setup -2.245 ns). Before
+the placement repairs, every net of more than 32 loads and the scan enable
+therefore get a buffer tree by place (``flow/marlstone/fanout_trees.tcl``).
+Its loads are split in halves along the longer side until each group holds
+at most eight pins, and each group gets a buffer at its centre:
+``sg13g2_buf_8`` at the leaves and ``sg13g2_buf_16`` above them and at the
+root. Clock nets and tie cells' constants are left out.
+
 The repair after the top's global routing also repairs hold, on every clock
 but ``axil_clk`` and ``axil_clk_out``, whose paths are taken out of the hold
 repair for that session and put back after it. Sign-off's hold misses on
@@ -172,7 +183,15 @@ slew at the typical corner against 150 ps (top-12).
 
 Each engine's ``clk`` pin carries the insertion delay of its Liberty view's
 clock-tree arcs, and the tree builder balances the west tap's registers
-against it.
+against it. It does so by hanging the engines' pins, at 180 fF each in their
+views, on upper nets of the tap's tree, two engines and two clock gates on
+one net of 900 um, and it leaves a few flip-flops on such nets beside the
+buffers they drive. After the tree (``flow/marlstone/post_cts.tcl``) each
+engine's ``clk`` pin gets a ``sg13g2_buf_16`` of its own beside it, and every
+flip-flop on an upper net moves to the nearest buffer on that net with room,
+one level down. On top-13 the clock-pin slew at the typical corner had
+reached 225.2 ps on such a flip-flop, against 150 ps; on top-14 the worst was
+89.0 ps.
 
 Note that the flow's hold repair, with both corners loaded, reads the
 divided clock with the slow corner's latency up to the divider. Hold on
@@ -195,9 +214,12 @@ pieces meet only inside the cell, so extraction read it as two networks
 The groups are sized for 1.3% of the cell area at placement, so that they
 stay above 1% after the tree and repair have added their cells.
 
-At the top, two ``sg13g2_decap_8`` cells are held in every 100 um of each
-row before placement (``flow/marlstone/decap_rows.tcl``), 7.7% of the row
-length. The stage lane beside engine 0's LLR pins filled up during placement
+At the top, one ``sg13g2_decap_8`` cell is held in every 50 um of each
+row's part of a tile before placement, and at least one in a part that
+holds one (``flow/marlstone/decap_rows.tcl``), 7.7% of the row length.
+Fixed positions at a quarter and three quarters of each tile missed the
+18 um parts beside engine 0's east stage, which kept 2.72% and 3.12%
+(top-13). The stage lane beside engine 0's LLR pins filled up during placement
 and repair, and the decap added afterwards found no free site there (0% in
 two tiles on top-12). Decap also carries more Activ than the fill cells that
 would stand there otherwise, 43.8% of its outline against 32.6% for
@@ -239,17 +261,25 @@ over every engine, and a hook after the grid fails unless each engine has
 every strap of the pattern where the file puts it
 (``flow/marlstone/check_straps.tcl``). The top keeps its own TopMetal2 fill
 off the engines, and its fill script fails if an engine's TopMetal2 fill lies
-within 2.0 um of the top's TopMetal2.
+within 2.0 um of the top's TopMetal2. Over an engine the straps and the
+engine's fill hold about 60% of TopMetal2, so the top fills its own area to
+56% rather than the 40% of the other metals, which took the largest
+TopMetal2 step from 19.41 points (top-13) to 10.05 (top-14).
 
 Engine views
 ------------
 
 The engine's abstract covers Metal1 to TopMetal1 over the whole outline and
 has its supply pins on TopMetal1. Its Liberty views are written from the
-routed database with parasitics extracted by the kit's rules, one corner a
-session, so that the fast view does not take the slow corner's
-clock-to-output. The clock is propagated, so each view's clock-tree arcs
-give the top the engine's insertion delay at that corner.
+routed database, one corner a session, so that the fast view does not take
+the slow corner's clock-to-output. Each session extracts the parasitics with
+the kit's rules, writes them to a SPEF whose capacitance it scales as the
+sign-off command does (1.12 slow, 1.0 typical, 0.88 fast) and reads it back,
+since the extraction alone leaves the timer without any wire load. Until
+engine-10 the views had none, and the top balanced its tree to an engine
+clock latency far below the routed one. The clock is propagated, so each
+view's clock-tree arcs give the top the engine's insertion delay at that
+corner (1.83 ns slow, 1.22 ns typical, 0.85 ns fast on engine-10).
 
 The top's LVS takes the engine from the engine's own sign-off run, in which
 DRC and LVS passed on the same GDS, named by ``report`` in the engine's macro
