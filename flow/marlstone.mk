@@ -158,7 +158,7 @@ marlstone_eco = ECO_PHASE=$(1) ECO_INPUT=$(2) ECO_NAME=$(3) ECO_ROOT=$(TOP_ROOT)
   ECO_FAST_LIBS="$(TOP_STDCELL_LIBS)_fast_1p32V_m40C.lib $(foreach sram,$(TOP_SRAMS),$(TOP_SRAM_LIBS)/$(sram)_fast_1p32V_m55C.lib) $(TOP_ENGINE_VIEWS)/engine_fast.lib" \
   ECO_OUTPUT=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_SDC=constraints/marlstone.sdc \
   ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.08 ECO_HOLD_UNREAD_CLOCKS="axil_clk axil_clk_out" \
-  ECO_LAYER_RC=$(TOP_ROOT)/flow/marlstone/layer_rc.tcl ECO_BUFFER_OVERLOADED=1 ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_ANTENNA_SESSION=1 \
+  ECO_LAYER_RC=$(TOP_ROOT)/flow/marlstone/layer_rc.tcl ECO_REPAIR_PARASITICS=global_routing ECO_BUFFER_OVERLOADED=1 ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_ANTENNA_SESSION=1 \
   ECO_REROUTE_REPORT=$(TOP_BUILD)/reports/ihp-sg13g2/marlstone/base/5_route_drc.rpt \
   ECO_REPORTS=$(TOP_BUILD)/reports/ihp-sg13g2/marlstone/eco \
   ECO_DONT_USE="$$($(TOP_ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \

@@ -131,6 +131,16 @@ foreach inst $fillers {
 source $::env(ECO_ROOT)/flow/common/fastroute.tcl
 global_route -start_incremental
 
+# Take the repairs' parasitics from the global routes where the level asks for it
+# (ECO_REPAIR_PARASITICS = global_routing). The first resizer command otherwise estimates every
+# net from placement: on top-14 the session read -0.917 ns from the extracted SPEF and +0.348 ns
+# after repair_design, so repair_timing found no setup violation at all. The global routes
+# read -2.20 ns there, which errs on the safe side.
+if {[info exists ::env(ECO_REPAIR_PARASITICS)] && $::env(ECO_REPAIR_PARASITICS) eq "global_routing"} {
+  estimate_parasitics -global_routing
+  puts "ECO: repairs estimate from the global routes, setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
+}
+
 # Repair, leaving alone each net whose global route the resizer cannot read. Taken from the
 # detailed routes, or routed afresh, the global route of u_core/u_fit/u_rom/_0391_ in the
 # engine reached only one of its two loads, and the resizer stopped on it (RSZ-0074). Such a
