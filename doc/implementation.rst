@@ -146,6 +146,13 @@ database. On top-13, whose global routing used 8.3% of the resources against
 the congested top-12, the same ECO moved cells by 19.4 um at most, routed 848
 nets again and reached 0 violations in seven rounds.
 
+The top's ECO takes the repairs' parasitics from the global routes
+(``ECO_REPAIR_PARASITICS = global_routing``). Left alone, the first resizer
+command estimates every net from placement, which on top-14 read +0.348 ns
+where the extraction read -0.917 ns, and the repair then saw no setup
+violation. The global routes read -2.20 ns there, on the safe side, and the
+same ECO ended at +0.567 ns after extraction (``runs/third_pass.rst``).
+
 Two faults of the resizer on a database read back after routing are worked
 around in the ECO. The global route that the incremental session takes from
 the detailed routes of one engine net reached only one of its two loads, and

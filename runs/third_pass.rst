@@ -111,3 +111,37 @@ Both remaining misses come from the repairs' buffering. The collector's
 worst path runs from a lane queue's read pointer through three
 ``sg13g2_buf_1`` fanout buffers, each with 0.7 to 0.9 ns of slew, to the
 head selection, and the recovery path through the reset's chain above.
+
+ECO parasitics
+--------------
+
+The ECO's repair on top-14 reported no setup violation while the extraction
+it had just read showed -0.917 ns. A session on top-14's database showed
+why: the slack read from the SPEF stayed at -0.917 ns through
+``global_route -start_incremental``, and the first resizer command,
+``repair_design``, estimated every net again from placement::
+
+    T1 after read_spef: -0.917
+    T2 after start_incremental: -0.917
+    T3 after repair_design: +0.348
+    [INFO RSZ-0098] No setup violations found
+
+With ``estimate_parasitics -global_routing`` after the incremental start,
+which reads -2.20 ns on the same database, the repair found 63 endpoints and
+ended at +0.278 ns by its own estimate. Repeated on top-14's routed database
+with this one change, the ECO rerouted 590 nets to no violation, and its
+extraction read:
+
+========================  ===============  ===============
+ECO of top-14             placement        global routes
+                          estimate         (this change)
+========================  ===============  ===============
+setup before (ns)         -0.917           -0.917
+setup after (ns)          -1.369           +0.567
+hold after (ns)           +0.078           +0.032
+nets routed again         462              590
+========================  ===============  ===============
+
+The top's ECO now repairs with the global routes
+(``ECO_REPAIR_PARASITICS = global_routing``). The engine's ECO is unchanged.
+This trial was not signed off; top-15 carries the change.
