@@ -32,21 +32,30 @@ foreach net [$block getNets] {
   foreach iterm $flops {
     lassign [[$iterm getInst] getLocation] x y
     set best ""
+    set nearest ""
     foreach buffer $buffers {
       set output [[$buffer findITerm X] getNet]
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $output
+        set nearest_distance $distance
+      }
       if {[llength [$output getITerms]] > 8} {
         continue
       }
-      lassign [$buffer getLocation] buffer_x buffer_y
-      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $output
         set best_distance $distance
       }
     }
+
+    # Take the nearest buffer even when it is full, since the fanout split below regroups its
+    # loads. Left on its upper net, u_west_stage3's sample_abort flip-flop saw 402.7 ps of clock
+    # slew at the typical corner (top-15).
     if {$best eq ""} {
-      puts "Clock sinks: no buffer with room for [[$iterm getInst] getName] on [$net getName]"
-      continue
+      puts "Clock sinks: no buffer with room for [[$iterm getInst] getName] on [$net getName], taking the nearest"
+      set best $nearest
     }
     $iterm disconnect
     $iterm connect $best
