@@ -13,35 +13,41 @@ memory BIST and a JTAG TAP.
 
 <img src="runs/images/marlstone_routed.png" alt="Routed top level with its four engines" width="300">
 
-**Status: not signed off.** The engine reads SIGNOFF PASS (run engine-9,
-`runs/closure.rst`, commit 95f1afa). The top (run top-13, commit 61c5332)
-reads SIGNOFF FAIL, on pending rows since removed, with slack, clocks and
-electrical open: setup misses by 2.342 ns in the collector's output queue
-decode at the slow corner. Hold, recovery, DRC, LVS and antennas pass at
-both levels. Every miss stands in `signoff/pending` with its figure.
+**Release 1.0, not signed off at the top.** The engine reads SIGNOFF PASS.
+The top reads SIGNOFF FAIL with 25 checks passed: setup misses by 0.418 ns
+on 2 endpoints and hold by 0.033 ns on one scan data pin, one clock pin sees
+402.7 ps of slew against 150 ps, two nets break the antenna ratio (245.75
+and 225.43 against 200), and 37 pins miss the slew limit at the slow corner.
+DRC, LVS, IR drop, BIST, scan and every other check pass at both levels.
+The figures come from the release run (`runs/release_1.0.rst`), a
+`make signoff` from a clean checkout of commit ad4fe24, tagged `v1.0`. Every
+miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
+Runs: engine-10 and top-15 are the release run's levels (`runs/third_pass.rst`).
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at slow, 1.08 V, 125 C | 117 MHz (8.547 ns), 250 ps setup and 50 ps hold uncertainty, 5% OCV | engine: setup +0.076 ns (slow), hold +0.063 ns (fast), every mode; top: setup -5.868 ns, hold -0.231 ns, open; flat: setup -5.868 ns, hold -0.529 ns, open | engine-8, top-12 |
-| scan shift | 25 MHz (40 ns) | engine: setup +9.35 ns, hold +0.063 ns | engine-8 sign-off |
+| core clock at slow, 1.08 V, 125 C | 117 MHz (8.547 ns), 250 ps setup and 50 ps hold uncertainty, 5% OCV | engine: setup +0.012 ns (slow), hold +0.034 ns (fast), every mode; top: setup -0.418 ns on 2 endpoints, hold -0.033 ns fast on 1, open; flat: see below | engine-10, top-15 |
+| scan shift | 25 MHz (40 ns) | engine setup +9.539 ns; top +17.472 ns, hold as func | engine-10, top-15 |
+| flat timing across the hierarchy | as the levels | setup -0.418 ns slow and hold -0.033 ns fast, the top's own misses; hold across the engines' edges +0.014 ns fast, +0.351 ns slow | top-15, `make flat-timing` |
 | carriers at four lanes | 40 | 40, the workload's offered rate, sustained | bench `workload` |
 | latency, last sample to last LLR, an engine free | 7,000 cycles at most | 5,438 cycles | bench `latency` |
 | engine occupancy per burst | 6,500 cycles at most | 5,418 cycles | DFSE schedule, engine guide |
 | cycles per symbol per pass at four lanes | 24 | 20 lane cycles; one pass advances every 40 (two passes interleaved), open | DFSE schedule |
-| engine logic cells | 16,000 planned (limit 48,000) | 31,131 | engine-8 sign-off |
-| top logic cells, own logic | 13,000 planned (limit 39,000) | 8,716 | top synthesis |
-| engine utilization | 52% at the floorplan | 52.0% at the floorplan, 63.6% finished (own measure) | engine-8 |
-| top outline | about 2:3, engines in one column | 2,644.80 x 3,957.66 um (0.668), 62.66% used | top-12 |
-| static IR drop | 0.6% inside the engine, 1.0% at the top | engine 0.061%, top 0.12% (five taps per rail on each edge) | engine-8, top-12 |
-| decap | 5% of cell area in every 100 um tile | engine: every tile, worst 5.39%; top: 195 of 197 tiles, open | engine-8, top-12, own script |
-| spares | 1% of cell area, within 150 um of every flip-flop | engine: 1.09%, worst 82.5 um; top: 1.43%, worst 123.1 um | engine-8, top-12, own script |
-| fill | PDK fill on every layer, steps within 15 points | engine: largest step 12.0 points, TopMetal2 left to the top (open); top: largest step 11.7 points, Activ 34.90% against 35%, open | engine-8, top-12, own script |
-| DRC, LVS, antennas | clean on the merged GDS with fill | engine: LVS clean, no antenna fault, DRC only TM2.c (open); top: routing clean, one antenna net, 2,049 DRC markers (1 Activ density, 2,048 off-grid pins inside the kit's memories), LVS 12 of 13 items | engine-8, top-12 |
-| testbench | 12 runs pass, mutants caught | 12 of 12 pass on RTL and on both netlists; engine mutants pass, top 26 of 30 (26 needed) | engine-8 sign-off, CI |
-| coverage | 90% lines and branches | 99.6% lines, 98.7% branches | CI |
-| scan, reset and BIST on the final netlists | shown by simulation | 8 chains (engine 620 and 621, top 2,731 to 2,736 flip-flops) shift, no control output unknown after reset, BIST passes on all ten memories | engine-8, top-12, own scripts |
+| engine cells after synthesis | 16,000 planned (limit 48,000) | 32,903 | engine-10 |
+| top cells after synthesis, own logic | 13,000 planned (limit 39,000) | 9,473 | top-15 |
+| outlines | top about 2:3, engines in one column | engine 1,720.32 x 865.62 um; top 2,644.80 x 3,957.66 um (0.668) | engine-10, top-15 |
+| utilization | engine 52% at the floorplan | engine 52.0% at the floorplan, 63.52% finished; top 62.90% (plan 61.95%) | own script |
+| static IR drop | 0.6% inside the engine, 1.0% at the top, 2% in all at 1.25 times full load | engine 0.061%; top 0.786% (five taps per rail, three north and two south); 1.06% in all at 1.25 times | engine-10, top-15 |
+| decap | 5% of cell area in every 100 um tile | engine: 140 tiles, worst 5.40%; top: 209 tiles, worst 7.08% | own script |
+| spares | 1% of cell area, within 150 um of every flip-flop | engine 1.55%, worst 81.3 um; top 1.81%, worst 129.8 um | own script |
+| fill | PDK fill on every layer, density-clean, steps within 15 points | kit's density rules pass at both levels (top Activ 35.26% against 35%, TopMetal2 57.92%); largest step engine 12.07 points (Metal3), top 12.80 points (Metal3), TopMetal2 10.05 | engine-10, top-15, own script |
+| DRC, LVS, antennas | clean on the merged GDS with fill | DRC 0 and LVS clean at both levels; antennas: engine clean, top 2 nets over the ratio, open | engine-10, top-15 |
+| testbench | 12 runs pass, mutants caught | 12 of 12 pass on RTL and on both netlists; mutants 26 of 30 at both levels (26 needed) | engine-10, top-15 |
+| coverage | 90% lines and branches | engine 99.7% and 99.7%; top 99.6% and 98.8% | engine-10, top-15 |
+| scan, reset and BIST on the final netlists | shown by simulation | 8 chains shift at each level (engine 620 to 621, top 2,737 to 2,741 flip-flops), no control output unknown 64 cycles after reset, BIST passes on all ten memories from the register and the TAP | top-15, own script |
 
 Open items that the sign-off command judges stand in `signoff/pending`.
 The static channel profile is a known weakness of the backward passes
@@ -63,7 +69,7 @@ The test command that continuous integration runs is
 which runs the model's self-test, the sign-off groups `lock`, `design`,
 `bench`, `mutants` and `coverage`, the engine's flow through placement with
 its floorplan and scan check, and `signoff run --early` on both levels. It
-took 16 min on a clean checkout with 15 cores. Other targets are listed by
+took 13 min 44 s on a clean checkout with 15 cores and an empty `HOME`. Other targets are listed by
 `make help`.
 
     make signoff
@@ -78,12 +84,18 @@ written to `build/logs/summary.txt`. The flow runs at eight threads, the
 thread count at which its results were recorded, and `make signoff
 THREADS=8` took 3 h 55 min on a clean checkout (signoff-1).
 
-The sign-off command takes the kit's memories as black boxes only at the
-level that places them. At the top it reads the memory nested in each
-engine's GDS as drawn and fails the off-grid Metal1 pin shapes of the kit's
-own memory layout. That item stays open in `signoff/pending` with a reason
-that starts with `tool:`, and `make pin-grid-marlstone`
-(`scripts/pin_grid.py`) stands in for the rule outside the kit's memories.
+`make views`, which `make signoff` also runs, writes the hand-off views of
+each level into `build/views/engine` and `build/views/marlstone`: the filled
+GDS, the LEF abstract, Liberty and SPEF for the slow, typical and fast
+corners, Verilog with and without supplies, the CDL netlist, a stand-alone
+SDC per mode and the pin order report. `doc/integration.rst` lists them and
+how to use them.
+
+`make pin-grid-marlstone` (`scripts/pin_grid.py`) checks the Metal1 pin
+shapes on the 5 nm grid outside the kit's memories at the top. It was
+written while the sign-off command's deck failed the off-grid pin shapes
+inside the memories nested in the engines' GDS, and it stays as an own
+check now that the deck passes them (top-13 on).
 
 ## Layout of the repository
 
