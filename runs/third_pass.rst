@@ -145,3 +145,59 @@ nets routed again         462              590
 The top's ECO now repairs with the global routes
 (``ECO_REPAIR_PARASITICS = global_routing``). The engine's ECO is unchanged.
 This trial was not signed off; top-15 carries the change.
+
+Top-15, the release run
+-----------------------
+
+Top-15 adds to top-14 the buffer trees by place for every net of more than
+32 loads (60 nets, 1,119 buffers) and the ECO's repair with the global
+routes. It was built at commit ad4fe24 by the release run
+(``release_1.0.rst``).
+
+The trees took recovery out of the misses, and the extraction before the ECO
+read +0.366 ns of setup where top-14 had read -0.917 ns. The ECO's global
+routes read -1.669 ns, it rerouted 870 nets, and its own extraction read
++0.238 ns setup and -0.034 ns hold after it.
+
+Sign-off read SIGNOFF FAIL with 25 checks passed:
+
+* setup -0.418 ns on 2 endpoints (TNS -0.599 ns), from ``u_east_stage2``'s
+  ``word_valid`` through two ``sg13g2_buf_1`` fanout buffers, one of them
+  driving 427 fF with a 2.2 ns slew, to the collector's tag store;
+* hold -0.033 ns at the fast corner on one scan data pin,
+  ``u_collector/m_axis_tdata[29]``'s SCD, from ``u_east_stage0``;
+* 402.7 ps of clock slew at the typical corner on ``u_west_stage3``'s
+  ``sample_abort`` flip-flop, which the clock sink step left on its upper
+  net because every buffer there was full;
+* two nets over the antenna ratio, ``u_collector/_0129_`` on Metal5 (245.75)
+  and ``net4128`` on Metal3 (225.43), against 200;
+* 37 slew and 6 capacitance pins at the slow corner;
+* the record check, since the figures moved from top-13's record.
+
+Hold at the slow and typical corners (+0.118 and +0.067 ns), shift setup
+(+17.472 ns), recovery, port skew (0.400 ns), IR drop (0.786%), DRC, LVS,
+levels, mutants (26 of 30) and every own check but flat timing passed.
+
+Top-16
+------
+
+Top-16 moves a flip-flop off an upper clock net to the nearest buffer even
+where every buffer is full, and leaves the split of that buffer's loads to
+the fanout step. It was built after the release, at the same thread count,
+in the working build.
+
+The ECO read -2.117 ns before, -2.735 ns from the global routes, rerouted
+1,022 nets and read +0.600 ns setup and +0.035 ns hold after its own
+extraction.
+
+==========================  ===================  ===================  ===================
+sign-off, slow corner       top-14               top-15 (release)     top-16
+unless named
+==========================  ===================  ===================  ===================
+setup (ns)                  -2.245, 23 ends      -0.418, 2 ends       -0.011, 1 end
+recovery (ns)               -0.201, 6 ends       met                  met
+hold fast (ns)              +0.049               -0.033, 1 end        met
+clock-pin slew, typical     89.0 ps              402.7 ps, 1 pin      passes
+antenna                     clean                2 nets               clean
+slew / capacitance pins     52 / 10              37 / 6               22 / 7
+==========================  ===================  ===================  ===================
