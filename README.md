@@ -23,6 +23,11 @@ The figures come from the release run (`runs/release_1.0.rst`), a
 `make signoff` from a clean checkout of commit ad4fe24, tagged `v1.0`. Every
 miss stands in `signoff/pending` with its figure and cause.
 
+After the release, top-16 (`runs/third_pass.rst`) moves the one flip-flop
+left on an upper clock net. Its sign-off reads setup -0.011 ns on one
+endpoint and 22 slew and 7 capacitance pins as the only misses, with hold,
+clocks and antennas passing; it is not yet a release.
+
 ## Targets and results
 
 Runs: engine-10 and top-15 are the release run's levels (`runs/third_pass.rst`).
