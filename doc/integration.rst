@@ -18,8 +18,8 @@ so the master must tolerate a stopped clock while ``rst_n`` is low.
 block launches ``tdo`` on the rising edge of ``tck``, one edge later than
 IEEE 1149.1 asks, so a device that follows in the chain samples it on the
 next rising edge as usual. Its hold check against that device needs the
-minimum delay from ``tck`` to ``tdo``, which is taken from the routed top's
-fast-corner timing. That figure is not measured yet.
+minimum delay from ``tck`` to ``tdo``, which is 0.471 ns at the fast corner
+from the ``tck`` pin, with the 20 fF port load (release run, top-15).
 
 Resets
 ------

@@ -72,7 +72,7 @@ top-14      top       collector register, clock  -2.245    -14.2      +0.049    
                       sinks, ECO on, full                  (23 ends)
                       sign-off
 top-15      top       release run: fanout        -0.418    -0.60      -0.033    0         0      298,904       ``release_1.0.rst``,
-                      trees, ECO with global               (2 ends)   (1 end)                                ``third_pass.rst``
+                      trees, ECO with global               (2 ends)   (1 end)                                  ``third_pass.rst``
                       routes, full sign-off
 top-16      top       clock sinks to a full      -0.011    -0.01      +0.025    0         0      298,810       ``third_pass.rst``
                       buffer, full sign-off                (1 end)
