@@ -45,6 +45,26 @@ top     SIGNOFF FAIL, 26 passed; failed antenna, slack, clocks, electrical;
         lock, frozen, rebuilt and faults not applicable
 ======  ===================================================================
 
+The hand-off views are in the clone's ``build/views``. Their lists with
+checksums and the pin order reports of both levels, as the release run wrote
+them, are kept in ``runs/views``. The lists name the commit as
+``ad4fe24-dirty``, because ``--record`` had rewritten ``runs/signoff.csv`` in
+the clone by then, which is the only file that differed.
+
+=============================  ========  =================================
+view (``build/views/LEVEL``)   engine    top
+=============================  ========  =================================
+filled GDS                     72.1 MB   183.6 MB
+LEF abstract                   22.9 kB   41.3 kB
+Liberty, each corner           95.8 kB   98.8 kB
+SPEF, each corner              41.0 MB   22.8 MB
+Verilog, without supplies      12.5 MB   12.2 MB
+Verilog, with supplies         17.0 MB   19.1 MB
+CDL                            10.8 MB   23.3 MB
+SDC func, shift, bist          54 kB     79, 48 and 79 kB
+pin order                      4.8 kB    8.7 kB
+=============================  ========  =================================
+
 The lock check was not applicable in the clone, which has no locked limits
 beside it. The same limits files passed the lock check in the working
 checkout, and ``signoff/`` holds them unchanged.
