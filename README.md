@@ -14,23 +14,26 @@ memory BIST and a JTAG TAP.
 <img src="runs/images/marlstone_routed.png" alt="Routed top level with its four engines" width="300">
 
 **Release 1.0, not signed off at the top.** The engine reads SIGNOFF PASS.
-The top reads SIGNOFF FAIL with 25 checks passed: setup misses by 0.418 ns
+The top reads SIGNOFF FAIL with 26 checks passed: setup misses by 0.418 ns
 on 2 endpoints and hold by 0.033 ns on one scan data pin, one clock pin sees
 402.7 ps of slew against 150 ps, two nets break the antenna ratio (245.75
-and 225.43 against 200), and 37 pins miss the slew limit at the slow corner.
-DRC, LVS, IR drop, BIST, scan and every other check pass at both levels.
-The figures come from the release run (`runs/release_1.0.rst`), a
-`make signoff` from a clean checkout of commit ad4fe24, tagged `v1.0`. Every
-miss stands in `signoff/pending` with its figure and cause.
+and 225.43 against 200), and 37 slew and 6 capacitance pins miss their
+limits at the slow corner. DRC, LVS, IR drop, BIST, scan and the other
+checks pass at both levels. The figures come from the release run
+(`runs/release_1.0.rst`), a `make signoff` from a clean checkout that built
+commit ad4fe24, tagged `v1.0`. Every miss stands in `signoff/pending` with
+its figure and cause.
 
 After the release, top-16 (`runs/third_pass.rst`) moves the one flip-flop
 left on an upper clock net. Its sign-off reads setup -0.011 ns on one
 endpoint and 22 slew and 7 capacitance pins as the only misses, with hold,
-clocks and antennas passing; it is not yet a release.
+clocks and antennas passing. It is not a release yet.
 
 ## Targets and results
 
-Runs: engine-10 and top-15 are the release run's levels (`runs/third_pass.rst`).
+Runs engine-10 and top-15 are the levels of the release run at commit
+ad4fe24 (`runs/third_pass.rst`). Bench figures come from the same run's
+sign-off.
 
 | target | specification | measured | run |
 |---|---|---|---|
