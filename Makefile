@@ -5,7 +5,7 @@ PYTHON ?= python3
 THREADS ?= 4
 export TMPDIR ?= /tmp
 
-.PHONY: all model model-test bench mutants ci ci-flow signoff signoff-engine signoff-marlstone own-checks clean help
+.PHONY: all model model-test bench mutants ci ci-flow spef-scale-test signoff signoff-engine signoff-marlstone own-checks clean help
 
 all: model bench
 
@@ -41,12 +41,21 @@ mutants:
 # Engine to placement, its floorplan and scan check, and the early sign-off of both levels
 ci-flow:
 	$(MAKE) engine-place ENGINE_CORES=$(THREADS)
-	$(MAKE) engine-check engine-check-test
+	$(MAKE) engine-check engine-check-test spef-scale-test
 	$(MAKE) pin-order-engine pin-order-test
 	$(MAKE) engine-early
 	$(MAKE) engine-abstract ENGINE_ABSTRACT_SOURCE=$(CURDIR)/build/engine/out/placed.odb
 	$(MAKE) marlstone-synth
 	$(MAKE) marlstone-early
+
+# The corner scaling of extracted parasitics that the views and the ECO use, read back by the
+# timer, and its failing inputs
+spef-scale-test:
+	@rm -rf build/spef-scale-test
+	SPEF_SCALE_TEST_DIR=build/spef-scale-test openroad -no_init -exit scripts/test_spef_scale.tcl > build/spef-scale-test.log 2>&1 \
+	  || { cat build/spef-scale-test.log; exit 1; }
+	@grep "^spef-scale-test:" build/spef-scale-test.log
+	@grep -q "^spef-scale-test: pass" build/spef-scale-test.log
 
 # Everything that continuous integration runs, with the flow beside the benches
 ci:

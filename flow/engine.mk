@@ -29,7 +29,7 @@ ENGINE_PLACE_INPUTS = $(addprefix $(ENGINE_ROOT)/flow/common/,scan_stitch.tcl pl
 ENGINE_CTS_INPUTS = $(addprefix $(ENGINE_ROOT)/flow/common/,post_cts.tcl clock_fanout.tcl)
 ENGINE_ROUTE_INPUTS = $(addprefix $(ENGINE_ROOT)/flow/common/,route_settings.tcl decap.tcl)
 ENGINE_ECO_INPUTS = $(ENGINE_ROOT)/flow/common/eco.tcl $(ENGINE_ROOT)/constraints/engine.sdc \
-  $(ENGINE_ROOT)/flow/common/buffer_chains.tcl
+  $(ENGINE_ROOT)/flow/common/buffer_chains.tcl $(ENGINE_ROOT)/flow/common/spef_scale.tcl
 ENGINE_FILL_INPUTS = $(ENGINE_ROOT)/flow/common/fill.py $(ENGINE_ROOT)/flow/common/topmetal2_straps.txt
 ENGINE_ECO_RESULTS = $(ENGINE_BUILD)/results/ihp-sg13g2/engine/eco
 

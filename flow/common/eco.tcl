@@ -41,25 +41,8 @@ if {[info exists ::env(ECO_LAYER_RC)] && $::env(ECO_LAYER_RC) ne ""} {
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 define_process_corner -ext_model_index 0 X
-# Write a copy of a SPEF with every capacitance scaled
-proc ::scale_spef {input output factor} {
-  set in [open $input]
-  set out [open $output w]
-  set section ""
-  while {[gets $in line] >= 0} {
-    if {[string match "\**" $line]} {
-      set section [lindex $line 0]
-      if {$section eq "*D_NET"} {
-        set line "[lrange $line 0 1] [expr {[lindex $line 2] * $factor}]"
-      }
-    } elseif {$section eq "*CAP" && [llength $line] >= 3} {
-      set line "[lrange $line 0 end-1] [expr {[lindex $line end] * $factor}]"
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-}
+# Scaling of the extracted capacitance to each corner
+source $::env(ECO_ROOT)/flow/common/spef_scale.tcl
 
 # Extract with the kit's rules and scale the capacitance as sign-off does at each corner.
 # Extraction rewrites the router's patches in the database, which detailed routing can no
