@@ -60,7 +60,15 @@ proc ::eco_report {name} {
   read_spef -corner fast $::env(ECO_REPORTS)/${name}_fast.spef
   report_parasitic_annotation
   puts "ECO: $name setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
-    hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
+    hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns, [::eco_violators] slew and capacitance violations"
+}
+
+# Pins over their slew or capacitance limit at either corner
+proc ::eco_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  return [regexp -all {\(VIOLATED\)} $report]
 }
 
 # Antenna repair, then fill cells in the rows again and the supplies reconnected. A level whose
@@ -89,7 +97,7 @@ if {$::env(ECO_PHASE) eq "extract"} {
   ::eco_report $::env(ECO_NAME)
   exit
 }
-::eco_report before
+::eco_report $::env(ECO_NAME)
 
 # Remember every instance's master and place
 set block [ord::get_db_block]
@@ -98,9 +106,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair setup by sizing and buffering, and hold by buffers. On the engine, sign-off's slack on
-# the fit's worst path came out 0.45 ns below this session's, so setup aims past zero by more
-# than that (ECO_SETUP_MARGIN).
+# Repair setup by sizing and buffering, and hold by buffers, past zero by ECO_SETUP_MARGIN and
+# ECO_HOLD_MARGIN. The engine's margin of 0.55 ns was set when sign-off's slack on the fit's
+# worst path came out 0.45 ns below this session's; most of that gap was the capacitance that
+# this session then read unscaled (flow/common/spef_scale.tcl).
 # Take out the fill cells alone: remove_fillers would take the decap too
 set fillers {}
 foreach inst [$block getInsts] {
@@ -114,20 +123,35 @@ foreach inst $fillers {
 source $::env(ECO_ROOT)/flow/common/fastroute.tcl
 global_route -start_incremental
 
-# Take the repairs' parasitics from the global routes where the level asks for it
-# (ECO_REPAIR_PARASITICS = global_routing). The first resizer command otherwise estimates every
-# net from placement: on top-14 the session read -0.917 ns from the extracted SPEF and +0.348 ns
-# after repair_design, so repair_timing found no setup violation at all. The global routes
-# read -2.20 ns there, which errs on the safe side.
-if {[info exists ::env(ECO_REPAIR_PARASITICS)] && $::env(ECO_REPAIR_PARASITICS) eq "global_routing"} {
+# Take the repairs' parasitics from the global routes where the level asks for it. The first
+# resizer command otherwise estimates every net from placement: on top-14 the session read
+# -0.917 ns from the extracted SPEF and +0.348 ns after repair_design, so repair_timing found no
+# setup violation at all.
+# - ECO_REPAIR_PARASITICS = global_routing: every net from its global route. On top-14 that
+#   read -2.20 ns, which errs on the safe side, but it missed single nets: top-16's sign-off
+#   found 22 slew and 7 capacitance misses on nets that it read within their limits.
+# - ECO_REPAIR_PARASITICS = extracted: the extracted SPEF read again over the global routes'
+#   estimate, so every net keeps its extracted load, and only a net that a repair changes is
+#   estimated from its new global route. On top-16's routed database this read what sign-off
+#   read (-0.011 ns, hold +0.025 ns, 29 slew and capacitance violations).
+if {[info exists ::env(ECO_REPAIR_PARASITICS)] && $::env(ECO_REPAIR_PARASITICS) in {global_routing extracted}} {
   estimate_parasitics -global_routing
-  puts "ECO: repairs estimate from the global routes, setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
+  puts "ECO: the global routes read setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
+    [::eco_violators] slew and capacitance violations"
+  if {$::env(ECO_REPAIR_PARASITICS) eq "extracted"} {
+    ::eco_report $::env(ECO_NAME)
+    puts "ECO: repairs read the extraction, and the global routes of the nets they change"
+  } else {
+    puts "ECO: repairs estimate from the global routes"
+  }
+} elseif {[info exists ::env(ECO_REPAIR_PARASITICS)] && $::env(ECO_REPAIR_PARASITICS) ne ""} {
+  utl::error FLW 24 "ECO_REPAIR_PARASITICS is $::env(ECO_REPAIR_PARASITICS), not global_routing or extracted"
 }
 
 # Repair, leaving alone each net whose global route the resizer cannot read. Taken from the
 # detailed routes, or routed afresh, the global route of u_core/u_fit/u_rom/_0391_ in the
 # engine reached only one of its two loads, and the resizer stopped on it (RSZ-0074). Such a
-# net keeps its routing and the repair starts again, five times at most.
+# net keeps its routing and its cells, and the repair starts again, five times at most.
 proc ::eco_repair {args} {
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
     utl::teeStringBegin
@@ -139,8 +163,17 @@ proc ::eco_repair {args} {
     if {![regexp {RSZ-0074\] .* net '([^']+)'} $log -> name]} {
       error $message
     }
-    puts "ECO: the resizer cannot read the global route of $name, which is left as it is"
-    set_dont_touch [get_nets $name]
+    # The net alone is not enough: the failed pass has already changed a cell on it, its
+    # broken incremental route stays, and the repair stopped on u_core/u_fit/u_rom/_2031_ four
+    # times so (engine, with the capacitance scaled as sign-off scales it). Its driver and loads
+    # keep their sizes from here, and the global router routes the changed nets afresh.
+    set net [get_nets $name]
+    set cells [get_cells -of_objects [get_pins -of_objects $net]]
+    puts "ECO: the resizer cannot read the global route of $name, which is left as it is with its [llength $cells] cells"
+    set_dont_touch $net
+    set_dont_touch $cells
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
   }
   utl::error FLW 23 "the repair stopped on unreadable global routes five times"
 }
