@@ -29,7 +29,7 @@ ENGINE_PLACE_INPUTS = $(addprefix $(ENGINE_ROOT)/flow/common/,scan_stitch.tcl pl
 ENGINE_CTS_INPUTS = $(addprefix $(ENGINE_ROOT)/flow/common/,post_cts.tcl clock_fanout.tcl)
 ENGINE_ROUTE_INPUTS = $(addprefix $(ENGINE_ROOT)/flow/common/,route_settings.tcl decap.tcl)
 ENGINE_ECO_INPUTS = $(ENGINE_ROOT)/flow/common/eco.tcl $(ENGINE_ROOT)/constraints/engine.sdc \
-  $(ENGINE_ROOT)/flow/common/buffer_chains.tcl $(ENGINE_ROOT)/flow/common/spef_scale.tcl
+  $(ENGINE_ROOT)/flow/common/buffer_chains.tcl $(ENGINE_ROOT)/flow/common/spef_scale.tcl $(ENGINE_ROOT)/flow/engine.mk
 ENGINE_FILL_INPUTS = $(ENGINE_ROOT)/flow/common/fill.py $(ENGINE_ROOT)/flow/common/topmetal2_straps.txt
 ENGINE_ECO_RESULTS = $(ENGINE_BUILD)/results/ihp-sg13g2/engine/eco
 
@@ -150,7 +150,7 @@ engine_eco = ECO_PHASE=$(1) ECO_INPUT=$(2) ECO_NAME=$(3) ECO_ROOT=$(ENGINE_ROOT)
   ECO_SLOW_LIBS="$(ENGINE_STDCELL_LIBS)_slow_1p08V_125C.lib $(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(ENGINE_SRAM_LIBS)/$(sram)_slow_1p08V_125C.lib)" \
   ECO_FAST_LIBS="$(ENGINE_STDCELL_LIBS)_fast_1p32V_m40C.lib $(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(ENGINE_SRAM_LIBS)/$(sram)_fast_1p32V_m55C.lib)" \
   ECO_OUTPUT=$(ENGINE_ECO_RESULTS)/6_1_fill.odb ECO_SDC=constraints/engine.sdc \
-  ECO_SETUP_MARGIN=0.55 ECO_HOLD_MARGIN=0.08 ECO_REPORTS=$(ENGINE_BUILD)/reports/ihp-sg13g2/engine/eco \
+  ECO_SETUP_MARGIN=0.55 ECO_REPAIR_PARASITICS=extracted_placement ECO_HOLD_MARGIN=0.08 ECO_REPORTS=$(ENGINE_BUILD)/reports/ihp-sg13g2/engine/eco \
   ECO_DONT_USE="$$($(ENGINE_ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
   openroad -no_init -threads $(ENGINE_CORES) -exit flow/common/eco.tcl

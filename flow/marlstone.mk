@@ -146,7 +146,8 @@ $(TOP_OUT)/finished.odb: $(TOP_OUT)/routed.odb
 	$(TOP_ORFS) finish
 	cp $(TOP_RESULTS)/6_final.odb $@
 
-# One session of the timing ECO: phase, input database, parasitics name. The memories' and the
+# One session of the timing ECO: phase, input database, parasitics name, output database, and the
+# routing report whose nets are routed again (round 1 only). The memories' and the
 # engines' views join the kit's cells at each corner. Hold on axil_clk is left to sign-off,
 # since a session with both corners reads its divided latency wrongly (flow/common/eco.tcl).
 TOP_STDCELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
@@ -156,14 +157,22 @@ TOP_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 marlstone_eco = ECO_PHASE=$(1) ECO_INPUT=$(2) ECO_NAME=$(3) ECO_ROOT=$(TOP_ROOT) \
   ECO_SLOW_LIBS="$(TOP_STDCELL_LIBS)_slow_1p08V_125C.lib $(foreach sram,$(TOP_SRAMS),$(TOP_SRAM_LIBS)/$(sram)_slow_1p08V_125C.lib) $(TOP_ENGINE_VIEWS)/engine_slow.lib" \
   ECO_FAST_LIBS="$(TOP_STDCELL_LIBS)_fast_1p32V_m40C.lib $(foreach sram,$(TOP_SRAMS),$(TOP_SRAM_LIBS)/$(sram)_fast_1p32V_m55C.lib) $(TOP_ENGINE_VIEWS)/engine_fast.lib" \
-  ECO_OUTPUT=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_SDC=constraints/marlstone.sdc \
+  ECO_OUTPUT=$(4) ECO_SDC=constraints/marlstone.sdc \
   ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.08 ECO_HOLD_UNREAD_CLOCKS="axil_clk axil_clk_out" \
-  ECO_LAYER_RC=$(TOP_ROOT)/flow/marlstone/layer_rc.tcl ECO_REPAIR_PARASITICS=global_routing ECO_BUFFER_OVERLOADED=1 ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_ANTENNA_SESSION=1 \
-  ECO_REROUTE_REPORT=$(TOP_BUILD)/reports/ihp-sg13g2/marlstone/base/5_route_drc.rpt \
+  ECO_LAYER_RC=$(TOP_ROOT)/flow/marlstone/layer_rc.tcl ECO_REPAIR_PARASITICS=extracted ECO_BUFFER_OVERLOADED=1 ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_ANTENNA_SESSION=1 \
+  ECO_REROUTE_REPORT=$(5) \
   ECO_REPORTS=$(TOP_BUILD)/reports/ihp-sg13g2/marlstone/eco \
   ECO_DONT_USE="$$($(TOP_ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
   FILL_CELLS="$(TOP_FILL_CELLS)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
   openroad -no_init -threads $(TOP_CORES) -exit flow/common/eco.tcl
+
+# The routing report of the flow's own detailed route, whose nets the first round routes again
+TOP_ROUTE_REPORT = $(TOP_BUILD)/reports/ihp-sg13g2/marlstone/base/5_route_drc.rpt
+
+# The ECO runs two rounds, each on the extraction of the database before it: round 1 on the
+# flow's routed database, round 2 on round 1's, so that the nets that round 1 rerouted are
+# repaired with their extracted loads. On top-16 a single round left -0.011 ns and 29 slew and
+# capacitance misses that only the extraction of its own result showed.
 
 # The top's timing ECO is on. TOP_ECO = 0 takes the flow's own database as the final one, as
 # top-12 did, when the ECO's detailed routing of 2,552 touched nets did not converge.
@@ -182,13 +191,20 @@ ifeq ($(TOP_ECO),1)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_BUILD)/reports/ihp-sg13g2/marlstone/eco
 	cd $(TOP_ROOT) && $(call marlstone_eco,extract,$(TOP_OUT)/finished.odb,before) > $(TOP_BUILD)/eco_before.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_before.log; exit 1; }
-	cd $(TOP_ROOT) && $(call marlstone_eco,repair,$(TOP_OUT)/finished.odb,before) > $(TOP_BUILD)/eco.log 2>&1 \
+	cd $(TOP_ROOT) && $(call marlstone_eco,repair,$(TOP_OUT)/finished.odb,before,$(TOP_ECO_RESULTS)/round1.odb,$(TOP_ROUTE_REPORT)) > $(TOP_BUILD)/eco.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco.log; exit 1; }
-	cd $(TOP_ROOT) && $(call marlstone_eco,antenna,$(TOP_ECO_RESULTS)/6_1_fill.odb,after) > $(TOP_BUILD)/eco_antenna.log 2>&1 \
+	cd $(TOP_ROOT) && $(call marlstone_eco,antenna,$(TOP_ECO_RESULTS)/round1.odb,round1,$(TOP_ECO_RESULTS)/round1.odb) > $(TOP_BUILD)/eco_antenna.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_antenna.log; exit 1; }
+	cd $(TOP_ROOT) && $(call marlstone_eco,extract,$(TOP_ECO_RESULTS)/round1.odb,round1) > $(TOP_BUILD)/eco_round1.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/eco_round1.log; exit 1; }
+	cd $(TOP_ROOT) && $(call marlstone_eco,repair,$(TOP_ECO_RESULTS)/round1.odb,round1,$(TOP_ECO_RESULTS)/6_1_fill.odb) > $(TOP_BUILD)/eco_round2.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/eco_round2.log; exit 1; }
+	cd $(TOP_ROOT) && $(call marlstone_eco,antenna,$(TOP_ECO_RESULTS)/6_1_fill.odb,after,$(TOP_ECO_RESULTS)/6_1_fill.odb) > $(TOP_BUILD)/eco_antenna2.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/eco_antenna2.log; exit 1; }
 	cd $(TOP_ROOT) && $(call marlstone_eco,extract,$(TOP_ECO_RESULTS)/6_1_fill.odb,after) > $(TOP_BUILD)/eco_after.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_after.log; exit 1; }
-	@grep -h "^ECO:" $(TOP_BUILD)/eco_before.log $(TOP_BUILD)/eco.log $(TOP_BUILD)/eco_antenna.log $(TOP_BUILD)/eco_after.log
+	@grep -h "^ECO:" $(TOP_BUILD)/eco_before.log $(TOP_BUILD)/eco.log $(TOP_BUILD)/eco_antenna.log $(TOP_BUILD)/eco_round1.log \
+	  $(TOP_BUILD)/eco_round2.log $(TOP_BUILD)/eco_antenna2.log $(TOP_BUILD)/eco_after.log
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_OUT)/final.v

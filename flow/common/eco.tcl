@@ -123,30 +123,36 @@ foreach inst $fillers {
 source $::env(ECO_ROOT)/flow/common/fastroute.tcl
 global_route -start_incremental
 
-# Take the repairs' parasitics from the global routes where the level asks for it. The first
-# resizer command otherwise estimates every net from placement: on top-14 the session read
-# -0.917 ns from the extracted SPEF and +0.348 ns after repair_design, so repair_timing found no
-# setup violation at all.
-# - ECO_REPAIR_PARASITICS = global_routing: every net from its global route. On top-14 that
-#   read -2.20 ns, which errs on the safe side, but it missed single nets: top-16's sign-off
-#   found 22 slew and 7 capacitance misses on nets that it read within their limits.
-# - ECO_REPAIR_PARASITICS = extracted: the extracted SPEF read again over the global routes'
-#   estimate, so every net keeps its extracted load, and only a net that a repair changes is
-#   estimated from its new global route. On top-16's routed database this read what sign-off
-#   read (-0.011 ns, hold +0.025 ns, 29 slew and capacitance violations).
-if {[info exists ::env(ECO_REPAIR_PARASITICS)] && $::env(ECO_REPAIR_PARASITICS) in {global_routing extracted}} {
-  estimate_parasitics -global_routing
-  puts "ECO: the global routes read setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
-    [::eco_violators] slew and capacitance violations"
-  if {$::env(ECO_REPAIR_PARASITICS) eq "extracted"} {
-    ::eco_report $::env(ECO_NAME)
-    puts "ECO: repairs read the extraction, and the global routes of the nets they change"
-  } else {
-    puts "ECO: repairs estimate from the global routes"
-  }
-} elseif {[info exists ::env(ECO_REPAIR_PARASITICS)] && $::env(ECO_REPAIR_PARASITICS) ne ""} {
-  utl::error FLW 24 "ECO_REPAIR_PARASITICS is $::env(ECO_REPAIR_PARASITICS), not global_routing or extracted"
+# Where the repairs take their parasitics from (ECO_REPAIR_PARASITICS). Without a choice the
+# first resizer command estimates every net afresh, and the extraction that the session read
+# is lost: on top-14 the session read -0.917 ns from the extracted SPEF and +0.348 ns after
+# repair_design, so repair_timing found no setup violation at all.
+# - global_routing: every net from its global route. On top-14 that read -2.20 ns, which errs on
+#   the safe side, but it missed single nets: top-16's sign-off found 22 slew and 7 capacitance
+#   misses on nets that it read within their limits.
+# - extracted: the extracted SPEF read again over the global routes' estimate, so every net
+#   keeps its extracted load and only a net that a repair changes is estimated from its new
+#   global route. On top-16's routed database this read what sign-off read (-0.011 ns, hold
+#   +0.025 ns, 29 slew and capacitance violations).
+# - extracted_placement: the same over the placement estimate, so a changed net is estimated
+#   from its Steiner tree. With the global routes, the engine's repair stopped five times on
+#   u_core/u_fit/u_rom/_2031_, whose incremental route the resizer could not read (RSZ-0074)
+#   even with its cells held.
+set modes {global_routing extracted extracted_placement}
+if {![info exists ::env(ECO_REPAIR_PARASITICS)] || $::env(ECO_REPAIR_PARASITICS) ni $modes} {
+  utl::error FLW 24 "ECO_REPAIR_PARASITICS must be one of $modes"
 }
+if {$::env(ECO_REPAIR_PARASITICS) eq "extracted_placement"} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
+puts "ECO: the estimate reads setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
+  [::eco_violators] slew and capacitance violations"
+if {$::env(ECO_REPAIR_PARASITICS) ne "global_routing"} {
+  ::eco_report $::env(ECO_NAME)
+}
+puts "ECO: repairs read parasitics by $::env(ECO_REPAIR_PARASITICS)"
 
 # Repair, leaving alone each net whose global route the resizer cannot read. Taken from the
 # detailed routes, or routed afresh, the global route of u_core/u_fit/u_rom/_0391_ in the
@@ -163,17 +169,14 @@ proc ::eco_repair {args} {
     if {![regexp {RSZ-0074\] .* net '([^']+)'} $log -> name]} {
       error $message
     }
-    # The net alone is not enough: the failed pass has already changed a cell on it, its
-    # broken incremental route stays, and the repair stopped on u_core/u_fit/u_rom/_2031_ four
-    # times so (engine, with the capacitance scaled as sign-off scales it). Its driver and loads
-    # keep their sizes from here, and the global router routes the changed nets afresh.
+    # Its driver and loads keep their sizes too, since resizing them re-estimates the net. (On
+    # the engine the net's broken route stayed even so, and the repair stopped on
+    # u_core/u_fit/u_rom/_2031_ five times: the engine estimates changed nets from placement.)
     set net [get_nets $name]
     set cells [get_cells -of_objects [get_pins -of_objects $net]]
     puts "ECO: the resizer cannot read the global route of $name, which is left as it is with its [llength $cells] cells"
     set_dont_touch $net
     set_dont_touch $cells
-    global_route -end_incremental -allow_congestion
-    global_route -start_incremental
   }
   utl::error FLW 23 "the repair stopped on unreadable global routes five times"
 }
