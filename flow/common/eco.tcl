@@ -154,14 +154,16 @@ if {$::env(ECO_REPAIR_PARASITICS) ne "global_routing"} {
 }
 puts "ECO: repairs read parasitics by $::env(ECO_REPAIR_PARASITICS)"
 
-# Repair, leaving alone each net whose global route the resizer cannot read. Taken from the
+# Repair (repair_design or repair_timing), leaving alone each net whose global route the resizer
+# cannot read. Taken from the
 # detailed routes, or routed afresh, the global route of u_core/u_fit/u_rom/_0391_ in the
 # engine reached only one of its two loads, and the resizer stopped on it (RSZ-0074). Such a
-# net keeps its routing and its cells, and the repair starts again, five times at most.
-proc ::eco_repair {args} {
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+# net keeps its routing and its cells, and the repair starts again, ten times at most (a trial
+# repair_design on top-16 met three such nets).
+proc ::eco_repair {command args} {
+  for {set attempt 1} {$attempt <= 10} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {repair_timing {*}$args} message]
+    set failed [catch {$command {*}$args} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       return
@@ -178,15 +180,15 @@ proc ::eco_repair {args} {
     set_dont_touch $net
     set_dont_touch $cells
   }
-  utl::error FLW 23 "the repair stopped on unreadable global routes five times"
+  utl::error FLW 23 "$command stopped on unreadable global routes ten times"
 }
 source $::env(ECO_ROOT)/flow/common/buffer_chains.tcl
 # Slew and capacitance first where the level asks for it (ECO_REPAIR_DESIGN = 1), with the
 # margins that sign-off's scaled capacitance calls for
 if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  ::eco_repair repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 }
-::eco_repair -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp
+::eco_repair repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp
 ::remove_buffer_chains
 
 # Drive each overloaded net through a buffer at its driver, where the level asks for it
@@ -229,7 +231,7 @@ if {[info exists ::env(ECO_BUFFER_OVERLOADED)] && $::env(ECO_BUFFER_OVERLOADED)}
   }
   puts "ECO: [dict size $drivers] overloaded nets driven through a new buffer"
 }
-::eco_repair -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+::eco_repair repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
