@@ -150,7 +150,7 @@ engine_eco = ECO_PHASE=$(1) ECO_INPUT=$(2) ECO_NAME=$(3) ECO_ROOT=$(ENGINE_ROOT)
   ECO_SLOW_LIBS="$(ENGINE_STDCELL_LIBS)_slow_1p08V_125C.lib $(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(ENGINE_SRAM_LIBS)/$(sram)_slow_1p08V_125C.lib)" \
   ECO_FAST_LIBS="$(ENGINE_STDCELL_LIBS)_fast_1p32V_m40C.lib $(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(ENGINE_SRAM_LIBS)/$(sram)_fast_1p32V_m55C.lib)" \
   ECO_OUTPUT=$(ENGINE_ECO_RESULTS)/6_1_fill.odb ECO_SDC=constraints/engine.sdc \
-  ECO_SETUP_MARGIN=0.55 ECO_REPAIR_PARASITICS=extracted_placement ECO_HOLD_MARGIN=0.08 ECO_REPORTS=$(ENGINE_BUILD)/reports/ihp-sg13g2/engine/eco \
+  ECO_SETUP_MARGIN=0.55 ECO_REPAIR_PARASITICS=extracted ECO_HOLD_MARGIN=0.08 ECO_REPORTS=$(ENGINE_BUILD)/reports/ihp-sg13g2/engine/eco \
   ECO_DONT_USE="$$($(ENGINE_ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
   openroad -no_init -threads $(ENGINE_CORES) -exit flow/common/eco.tcl
@@ -172,8 +172,11 @@ $(ENGINE_OUT)/final.odb: $(ENGINE_KEYS)/eco.key $(ENGINE_OUT)/finished.odb
 	mkdir -p $(ENGINE_ECO_RESULTS) $(ENGINE_BUILD)/reports/ihp-sg13g2/engine/eco
 	cd $(ENGINE_ROOT) && $(call engine_eco,extract,$(ENGINE_OUT)/finished.odb,before) > $(ENGINE_BUILD)/eco_before.log 2>&1 \
 	  || { tail -20 $(ENGINE_BUILD)/eco_before.log; exit 1; }
-	cd $(ENGINE_ROOT) && $(call engine_eco,repair,$(ENGINE_OUT)/finished.odb,before) > $(ENGINE_BUILD)/eco.log 2>&1 \
-	  || { tail -20 $(ENGINE_BUILD)/eco.log; exit 1; }
+	@# A repair session that exits with code 3 has held a net whose global route broke, and starts again
+	cd $(ENGINE_ROOT) && rm -f $(ENGINE_BUILD)/eco.log && for session in 1 2 3 4 5 6; do \
+	  $(call engine_eco,repair,$(ENGINE_OUT)/finished.odb,before) >> $(ENGINE_BUILD)/eco.log 2>&1; status=$$?; \
+	  [ $$status -eq 3 ] || break; done; \
+	  [ $$status -eq 0 ] || { tail -20 $(ENGINE_BUILD)/eco.log; exit 1; }
 	cd $(ENGINE_ROOT) && $(call engine_eco,extract,$(ENGINE_ECO_RESULTS)/6_1_fill.odb,after) > $(ENGINE_BUILD)/eco_after.log 2>&1 \
 	  || { tail -20 $(ENGINE_BUILD)/eco_after.log; exit 1; }
 	@grep -h "^ECO:" $(ENGINE_BUILD)/eco_before.log $(ENGINE_BUILD)/eco.log $(ENGINE_BUILD)/eco_after.log

@@ -169,7 +169,8 @@ marlstone_eco = ECO_PHASE=$(1) ECO_INPUT=$(2) ECO_NAME=$(3) ECO_ROOT=$(TOP_ROOT)
 # The routing report of the flow's own detailed route, whose nets the first round routes again
 TOP_ROUTE_REPORT = $(TOP_BUILD)/reports/ihp-sg13g2/marlstone/base/5_route_drc.rpt
 
-# The ECO runs two rounds, each on the extraction of the database before it: round 1 on the
+# A repair session that exits with code 3 has held a net whose global route broke, and starts
+# again (flow/common/eco.tcl). The ECO runs two rounds, each on the extraction of the database before it: round 1 on the
 # flow's routed database, round 2 on round 1's, so that the nets that round 1 rerouted are
 # repaired with their extracted loads. On top-16 a single round left -0.011 ns and 29 slew and
 # capacitance misses that only the extraction of its own result showed.
@@ -191,14 +192,18 @@ ifeq ($(TOP_ECO),1)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_BUILD)/reports/ihp-sg13g2/marlstone/eco
 	cd $(TOP_ROOT) && $(call marlstone_eco,extract,$(TOP_OUT)/finished.odb,before) > $(TOP_BUILD)/eco_before.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_before.log; exit 1; }
-	cd $(TOP_ROOT) && $(call marlstone_eco,repair,$(TOP_OUT)/finished.odb,before,$(TOP_ECO_RESULTS)/round1.odb,$(TOP_ROUTE_REPORT)) > $(TOP_BUILD)/eco.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/eco.log; exit 1; }
+	cd $(TOP_ROOT) && rm -f $(TOP_BUILD)/eco.log && for session in 1 2 3 4 5 6; do \
+	  $(call marlstone_eco,repair,$(TOP_OUT)/finished.odb,before,$(TOP_ECO_RESULTS)/round1.odb,$(TOP_ROUTE_REPORT)) >> $(TOP_BUILD)/eco.log 2>&1; status=$$?; \
+	  [ $$status -eq 3 ] || break; done; \
+	  [ $$status -eq 0 ] || { tail -20 $(TOP_BUILD)/eco.log; exit 1; }
 	cd $(TOP_ROOT) && $(call marlstone_eco,antenna,$(TOP_ECO_RESULTS)/round1.odb,round1,$(TOP_ECO_RESULTS)/round1.odb) > $(TOP_BUILD)/eco_antenna.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_antenna.log; exit 1; }
 	cd $(TOP_ROOT) && $(call marlstone_eco,extract,$(TOP_ECO_RESULTS)/round1.odb,round1) > $(TOP_BUILD)/eco_round1.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_round1.log; exit 1; }
-	cd $(TOP_ROOT) && $(call marlstone_eco,repair,$(TOP_ECO_RESULTS)/round1.odb,round1,$(TOP_ECO_RESULTS)/6_1_fill.odb) > $(TOP_BUILD)/eco_round2.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/eco_round2.log; exit 1; }
+	cd $(TOP_ROOT) && rm -f $(TOP_BUILD)/eco_round2.log && for session in 1 2 3 4 5 6; do \
+	  $(call marlstone_eco,repair,$(TOP_ECO_RESULTS)/round1.odb,round1,$(TOP_ECO_RESULTS)/6_1_fill.odb) >> $(TOP_BUILD)/eco_round2.log 2>&1; status=$$?; \
+	  [ $$status -eq 3 ] || break; done; \
+	  [ $$status -eq 0 ] || { tail -20 $(TOP_BUILD)/eco_round2.log; exit 1; }
 	cd $(TOP_ROOT) && $(call marlstone_eco,antenna,$(TOP_ECO_RESULTS)/6_1_fill.odb,after,$(TOP_ECO_RESULTS)/6_1_fill.odb) > $(TOP_BUILD)/eco_antenna2.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_antenna2.log; exit 1; }
 	cd $(TOP_ROOT) && $(call marlstone_eco,extract,$(TOP_ECO_RESULTS)/6_1_fill.odb,after) > $(TOP_BUILD)/eco_after.log 2>&1 \

@@ -134,19 +134,11 @@ global_route -start_incremental
 #   keeps its extracted load and only a net that a repair changes is estimated from its new
 #   global route. On top-16's routed database this read what sign-off read (-0.011 ns, hold
 #   +0.025 ns, 29 slew and capacitance violations).
-# - extracted_placement: the same over the placement estimate, so a changed net is estimated
-#   from its Steiner tree. With the global routes, the engine's repair stopped five times on
-#   u_core/u_fit/u_rom/_2031_, whose incremental route the resizer could not read (RSZ-0074)
-#   even with its cells held.
-set modes {global_routing extracted extracted_placement}
+set modes {global_routing extracted}
 if {![info exists ::env(ECO_REPAIR_PARASITICS)] || $::env(ECO_REPAIR_PARASITICS) ni $modes} {
   utl::error FLW 24 "ECO_REPAIR_PARASITICS must be one of $modes"
 }
-if {$::env(ECO_REPAIR_PARASITICS) eq "extracted_placement"} {
-  estimate_parasitics -placement
-} else {
-  estimate_parasitics -global_routing
-}
+estimate_parasitics -global_routing
 puts "ECO: the estimate reads setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
   [::eco_violators] slew and capacitance violations"
 if {$::env(ECO_REPAIR_PARASITICS) ne "global_routing"} {
@@ -155,11 +147,30 @@ if {$::env(ECO_REPAIR_PARASITICS) ne "global_routing"} {
 puts "ECO: repairs read parasitics by $::env(ECO_REPAIR_PARASITICS)"
 
 # Repair (repair_design or repair_timing), leaving alone each net whose global route the resizer
-# cannot read. Taken from the
-# detailed routes, or routed afresh, the global route of u_core/u_fit/u_rom/_0391_ in the
-# engine reached only one of its two loads, and the resizer stopped on it (RSZ-0074). Such a
-# net keeps its routing and its cells, and the repair starts again, ten times at most (a trial
-# repair_design on top-16 met three such nets).
+# cannot read (RSZ-0074). Taken from the detailed routes, or routed afresh, the global route of
+# u_core/u_fit/u_rom/_0391_ in the engine reached only one of its two loads. Such a net keeps
+# its routing and its cells (resizing them re-estimates the net), and the repair starts again.
+# A net that stops the repair a second time had a cell changed before the first stop, and its
+# broken route stays in this session (u_core/u_fit/u_rom/_2031_ in the engine, once the
+# capacitance was scaled as sign-off scales it): it is written to a list of nets held from the
+# start, and the session exits with code 3, on which the caller starts it again.
+set ::eco_held_file [file rootname $::env(ECO_OUTPUT)]_held_nets.txt
+proc ::eco_hold {name} {
+  set net [get_nets $name]
+  set cells [get_cells -of_objects [get_pins -of_objects $net]]
+  set_dont_touch $net
+  set_dont_touch $cells
+  return [llength $cells]
+}
+if {[file exists $::eco_held_file]} {
+  set file [open $::eco_held_file]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  foreach name $names {
+    puts "ECO: $name is held from the start with its [::eco_hold $name] cells, since its global route broke in an earlier session"
+  }
+}
+set ::eco_unreadable {}
 proc ::eco_repair {command args} {
   for {set attempt 1} {$attempt <= 10} {incr attempt} {
     utl::teeStringBegin
@@ -171,14 +182,15 @@ proc ::eco_repair {command args} {
     if {![regexp {RSZ-0074\] .* net '([^']+)'} $log -> name]} {
       error $message
     }
-    # Its driver and loads keep their sizes too, since resizing them re-estimates the net. (On
-    # the engine the net's broken route stayed even so, and the repair stopped on
-    # u_core/u_fit/u_rom/_2031_ five times: the engine estimates changed nets from placement.)
-    set net [get_nets $name]
-    set cells [get_cells -of_objects [get_pins -of_objects $net]]
-    puts "ECO: the resizer cannot read the global route of $name, which is left as it is with its [llength $cells] cells"
-    set_dont_touch $net
-    set_dont_touch $cells
+    if {$name in $::eco_unreadable} {
+      set file [open $::eco_held_file a]
+      puts $file $name
+      close $file
+      puts "ECO: the global route of $name stopped $command again; the session starts again with it held"
+      exit 3
+    }
+    lappend ::eco_unreadable $name
+    puts "ECO: the resizer cannot read the global route of $name, which is left as it is with its [::eco_hold $name] cells"
   }
   utl::error FLW 23 "$command stopped on unreadable global routes ten times"
 }
