@@ -102,8 +102,19 @@ Each level's last setup and hold misses are repaired by a scripted ECO on
 the routed database (``flow/common/eco.tcl``, one script for both levels,
 given each level's libraries, constraints and margins by its makefile). It
 extracts the parasitics with the kit's rules, scales the capacitance by 1.12
-for the slow corner and 0.88 for the fast one, as the sign-off command does,
-sizes and buffers for setup and adds hold buffers. It then routes again every
+for the slow corner and 0.88 for the fast one, as the sign-off command does
+(by the SPEF's capacitance unit, ``flow/common/spef_scale.tcl``), reads the
+extraction back over the global routes' estimate, so that only the nets a
+repair changes are estimated from their new global routes, and then repairs
+slew and capacitance (top only), setup and hold. Until the fourth pass the
+scaling changed only each net's total, which the timer does not read, so the
+ECO and the engine's views read the nominal extraction at both corners; on
+top-16 the ECO read +0.600 ns where sign-off read -0.011 ns
+(``runs/fourth_pass.rst``). ``make spef-scale-test`` reads scaled copies
+back into the timer. A net whose incremental global route the resizer cannot
+read (RSZ-0074) is held with its cells; if it stops the repair a second
+time, the session writes it to a list of nets held from the start and exits
+with code 3, and the makefile starts the session again. It then routes again every
 net on a changed or moved cell, puts back the fill cells, and hands the
 database to the flow's own final steps under the variant ``eco``.
 Extraction runs in sessions of its own, because it rewrites the router's
@@ -111,7 +122,8 @@ patches, which the detailed router then cannot read. The ECO takes out only
 the fill cells before it places cells, so that the decap stays.
 
 On the engine the ECO aims 0.55 ns past zero for setup and 0.08 ns for hold.
-On the top it first repairs slew and capacitance with 20% margins, then
+On the top it runs two rounds, the second on the extraction of the first's
+routed result; each first repairs slew and capacitance with 20% margins, then
 setup with 0.3 ns and hold with 0.08 ns, and leaves hold on ``axil_clk`` and
 ``axil_clk_out`` to sign-off: with both corners loaded, the session reads the
 divided clock with the slow corner's latency up to the divider at the fast
@@ -282,7 +294,9 @@ routed database, one corner a session, so that the fast view does not take
 the slow corner's clock-to-output. Each session extracts the parasitics with
 the kit's rules, writes them to a SPEF whose capacitance it scales as the
 sign-off command does (1.12 slow, 1.0 typical, 0.88 fast) and reads it back,
-since the extraction alone leaves the timer without any wire load. Until
+since the extraction alone leaves the timer without any wire load. The
+scaling took effect only from engine-11 on: before, it changed the nets'
+totals alone, and every view carried the nominal extraction. Until
 engine-10 the views had none, and the top balanced its tree to an engine
 clock latency far below the routed one. The clock is propagated, so each
 view's clock-tree arcs give the top the engine's insertion delay at that

@@ -175,6 +175,9 @@ TOP_ROUTE_REPORT = $(TOP_BUILD)/reports/ihp-sg13g2/marlstone/base/5_route_drc.rp
 # repaired with their extracted loads. On top-16 a single round left -0.011 ns and 29 slew and
 # capacitance misses that only the extraction of its own result showed.
 
+# True when an ECO extraction's log reads no setup or hold miss and no slew or capacitance pin
+TOP_ECO_CLEAN = awk '/^ECO: [a-z0-9]+ setup/ { found = 1; clean = ($$4 >= 0 && $$7 >= 0 && $$9 == 0) } END { exit !(found && clean) }'
+
 # The top's timing ECO is on. TOP_ECO = 0 takes the flow's own database as the final one, as
 # top-12 did, when the ECO's detailed routing of 2,552 touched nets did not converge.
 TOP_ECO ?= 1
@@ -208,8 +211,22 @@ ifeq ($(TOP_ECO),1)
 	  || { tail -20 $(TOP_BUILD)/eco_antenna2.log; exit 1; }
 	cd $(TOP_ROOT) && $(call marlstone_eco,extract,$(TOP_ECO_RESULTS)/6_1_fill.odb,after) > $(TOP_BUILD)/eco_after.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_after.log; exit 1; }
+	@# Round 3 only where round 2's extraction still shows a miss: a round-2 trial on top-16
+	@# left one capacitance pin on a net that round 2 had built (320 fF against 300 fF)
+	rm -f $(TOP_BUILD)/eco_round3.log $(TOP_BUILD)/eco_antenna3.log $(TOP_BUILD)/eco_after3.log
+	cd $(TOP_ROOT) && if $(TOP_ECO_CLEAN) $(TOP_BUILD)/eco_after.log; then echo "marlstone: round 2 left no miss, no round 3"; else \
+	  for session in 1 2 3 4 5 6; do \
+	    $(call marlstone_eco,repair,$(TOP_ECO_RESULTS)/6_1_fill.odb,after,$(TOP_ECO_RESULTS)/6_1_fill.odb) >> $(TOP_BUILD)/eco_round3.log 2>&1; status=$$?; \
+	    [ $$status -eq 3 ] || break; done; \
+	  [ $$status -eq 0 ] || { tail -20 $(TOP_BUILD)/eco_round3.log; exit 1; }; \
+	  $(call marlstone_eco,antenna,$(TOP_ECO_RESULTS)/6_1_fill.odb,after3,$(TOP_ECO_RESULTS)/6_1_fill.odb) > $(TOP_BUILD)/eco_antenna3.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/eco_antenna3.log; exit 1; }; \
+	  $(call marlstone_eco,extract,$(TOP_ECO_RESULTS)/6_1_fill.odb,after3) > $(TOP_BUILD)/eco_after3.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/eco_after3.log; exit 1; }; \
+	fi
 	@grep -h "^ECO:" $(TOP_BUILD)/eco_before.log $(TOP_BUILD)/eco.log $(TOP_BUILD)/eco_antenna.log $(TOP_BUILD)/eco_round1.log \
-	  $(TOP_BUILD)/eco_round2.log $(TOP_BUILD)/eco_antenna2.log $(TOP_BUILD)/eco_after.log
+	  $(TOP_BUILD)/eco_round2.log $(TOP_BUILD)/eco_antenna2.log $(TOP_BUILD)/eco_after.log \
+	  $$(ls $(TOP_BUILD)/eco_round3.log $(TOP_BUILD)/eco_after3.log 2>/dev/null)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_OUT)/final.v

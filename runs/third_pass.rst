@@ -28,7 +28,10 @@ leaves the timer without wire load, which a test on a small block showed::
 The views therefore carried pin loads only, and the top balanced its clock
 tree to an engine latency below the routed one. Each view now writes the
 extraction to a SPEF, scales its capacitance as sign-off does at that corner
-(1.12 slow, 1.0 typical, 0.88 fast) and reads it back. The 1,041 drivers
+(1.12 slow, 1.0 typical, 0.88 fast) and reads it back. (The fourth pass
+found that this scaling changed only the nets' totals, which the timer does
+not read: every view of engine-10 carries the nominal extraction at all
+three corners. See ``fourth_pass.rst``.) The 1,041 drivers
 left unannotated are the spare gates' open outputs and the sample buffer's
 unused read port. The engine's clock-pin latency in the views is now
 1.83 ns slow, 1.22 ns typical and 0.85 ns fast.
