@@ -87,6 +87,34 @@ foreach inst [$block getInsts] {
   $iterm connect $net
   puts "Clock sinks: [$inst getName] clk driven by $name"
 }
+# Drive axil_clk_out from a port buffer again. pre_cts.tcl takes the port buffer out so that the
+# tree builder builds the axil_clk tree on the clock mux's output, and until top-17 nothing put
+# it back: the mux drove the port directly, which the sign-off's port-buffer check reported from
+# top-15 on (hidden there under the pending row of the electrical check). The buffer stands
+# inside the core next to the port.
+set port [$block findBTerm axil_clk_out]
+set port_net [$port getNet]
+set port_box [$port getBBox]
+set core [$block getCoreArea]
+set margin [expr {10 * $dbu}]
+set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - 2 * $margin)}]
+set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - 2 * $margin)}]
+# The port keeps its net, named after it; the mux and the tree's root move to a net of their own
+set source_net [odb::dbNet_create $block axil_clk_out_source]
+$source_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $source_net
+}
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] axil_clk_out_port_buffer]
+$buffer setLocation $x $y
+$buffer setPlacementStatus PLACED
+[$buffer findITerm A] connect $source_net
+[$buffer findITerm X] connect $port_net
+# Held from the repairs, whose unbuffering would take it out again
+$buffer setDoNotTouch 1
+puts "Clock sinks: axil_clk_out driven by [$buffer getName] at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
+
 global_connect
 detailed_placement
 

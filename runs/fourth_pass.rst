@@ -1,0 +1,100 @@
+Fourth pass
+===========
+
+This record covers engine-11 and top-17. Both were built one stage at a
+time at eight threads on the build machine, from the commits named below.
+
+The corner scaling fault
+------------------------
+
+Top-16's sign-off read -0.011 ns on one endpoint, from a lane queue's read
+pointer to the reorder buffer's ``A_DIN[17]``, where the ECO's own
+extraction of the same database had read +0.600 ns. Both extract with the
+kit's rules and the same cut resistances, so the two SPEFs were timed side by
+side on top-16's final database, one corner loaded, with the functional
+constraints:
+
+====================================================  ==============  ==============
+net or figure                                         ECO's slow SPEF  sign-off's
+====================================================  ==============  ==============
+``lane[0].u_queue/net1992`` wire capacitance          234.8 fF         263.0 fF
+``lane[0].u_queue/_0175_`` wire capacitance           208.2 fF         233.2 fF
+``lane[0].u_queue/net1997`` wire capacitance          98.8 fF          110.6 fF
+setup slack of the path                               +0.650 ns        -0.011 ns
+====================================================  ==============  ==============
+
+Sign-off's values are the ECO's times 1.12 exactly. The ECO's slow SPEF
+carried the scaled total on each ``*D_NET`` line, but its capacitances were
+the nominal ones: the scaling procedure tested each line for a header with
+the pattern ``"\**"``, which Tcl reads as ``**`` and which matches every
+line, so the ``*CAP`` section was never scaled. The timer reads the detailed
+capacitances and not the totals. The same procedure wrote the engine's
+timing views, so every engine view up to engine-10 carried the nominal
+extraction at all three corners, and the ECO of both levels repaired against
+the nominal extraction at slow and fast.
+
+The copy is now made by the SPEF's capacitance unit (``*C_UNIT 1.12 PF``),
+as the sign-off command's own SPEFs are, and the procedure stops on a header
+without exactly one unit line. ``make spef-scale-test`` (in CI) writes a
+two-buffer netlist and its SPEF, scales it by 1.12 and 0.88, reads each copy
+into the timer and compares the net's wire capacitance; on the old procedure
+it reports four failures.
+
+With the fault fixed, the ECO's session read top-16 exactly as sign-off did:
+setup -0.011 ns, hold +0.025 ns, and 29 slew and capacitance pins (22 and 7
+in sign-off's report).
+
+The ECO's parasitics
+--------------------
+
+With the scaling right, the ECO's repairs still needed their own source of
+parasitics. Estimating every net afresh loses the extraction; estimating
+every net from its global route (top-15 and top-16) read the top -0.6 ns
+too pessimistic in sum but missed single nets, which is where top-16's 22
+slew and 7 capacitance pins came from. The ECO now reads the extraction
+again over the global routes' estimate (``ECO_REPAIR_PARASITICS =
+extracted``), so every untouched net keeps its extracted load and only a net
+that a repair changes is estimated from its new global route. A trial
+repair_design on top-16's database cleared all 29 pins and left +0.251 ns in
+the session.
+
+Where the resizer cannot read a changed net's incremental global route
+(RSZ-0074), the net is held with its cells and the repair starts again; a
+net that stops it twice is written to a list of nets held from the start and
+the session exits with code 3, on which the makefile starts it again. The
+first engine run under the scaled capacitance stopped five times on
+``u_core/u_fit/u_rom/_2031_`` with only the net held. With the
+extraction read over a global-route estimate of every net, no net stopped
+the engine's repair at all in engine-11.
+
+Engine-11
+---------
+
+Engine-11 was built at commit 3fa8b83 from engine-10's routed database: only
+the ECO's inputs changed, so the flow redid the ECO, the fill and the views.
+The ECO's session read the engine at -0.402 ns before its repair, against
+the +0.036 ns that engine-10's session had read from the unscaled
+capacitance on the same database, and repaired 23 endpoints for setup (against its 0.55 ns margin) and 36 for hold::
+
+    ECO: before setup -0.402 ns, hold -0.002 ns, 0 slew and capacitance violations
+    ECO: the estimate reads setup -0.006 ns, 0 slew and capacitance violations
+    ECO: repairs read parasitics by extracted
+    ECO: 641 nets to route again
+    ECO: after setup 0.222 ns, hold 0.071 ns, 0 slew and capacitance violations
+
+The sign-off command (``signoff run signoff/engine.toml -j 6``) then read
+SIGNOFF PASS with 30 checks passed, and the same two figures as the ECO's
+session to the picosecond:
+
+==========  ======================  ======================  ======================
+mode        slow (setup / hold)     typical                 fast
+==========  ======================  ======================  ======================
+func        +0.222 / +0.258         +1.897 / +0.160         +2.421 / +0.071
+bist        +0.222 / +0.258         +1.897 / +0.160         +2.421 / +0.071
+shift       +9.563 / +0.258         +11.989 / +0.160        +13.390 / +0.071
+==========  ======================  ======================  ======================
+
+Engine-10 had read setup +0.012 ns and hold +0.034 ns. Cell area is
+733,223 um2, 44,797 placed cells, power 25.83 mW. The views now carry the
+scaled extraction; the clock-tree insertion in the slow view moved from
+2.167 ns to 2.209 ns and in the fast view from 1.029 ns to 1.013 ns.
