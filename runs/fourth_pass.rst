@@ -98,3 +98,62 @@ Engine-10 had read setup +0.012 ns and hold +0.034 ns. Cell area is
 733,223 um2, 44,797 placed cells, power 25.83 mW. The views now carry the
 scaled extraction; the clock-tree insertion in the slow view moved from
 2.167 ns to 2.209 ns and in the fast view from 1.029 ns to 1.013 ns.
+
+Top-17
+------
+
+Top-17 was built at commit 3bd31b8 with engine-11's views. The views changed
+the plan's inputs, so the top ran again from its floorplan: 59 minutes at
+eight threads to the filled GDS, of which the three ECO rounds took about 30. The
+ECO's figures, each from its own session with both corners loaded:
+
+=================================  =========  ========  ==================
+step                               setup      hold      slew and capacitance
+                                   (ns)       (ns)      pins
+=================================  =========  ========  ==================
+flow's routed database, extracted  -1.681     +0.008    16
+round 1, extracted                 +0.010     +0.050    52
+round 2, extracted                 -0.732     +0.063    20
+round 3, extracted                 +0.302     +0.063    0
+=================================  =========  ========  ==================
+
+Round 1 rerouted 1,023 nets, round 2 413 and round 3 212. The rounds did not
+improve steadily: round 2 read its nets with their extracted loads, but the
+nets it changed came out of detailed routing worse than their global routes
+had read (-0.654 ns in its session before the repair, -0.732 ns extracted
+after it). Round 3 ran because round 2's extraction still showed misses
+(``TOP_ECO_CLEAN`` in ``flow/marlstone.mk``) and left none. Six nets in
+rounds 2 and 3 had incremental routes that the resizer could not read
+(RSZ-0074), and were held; none stopped a repair twice.
+
+The sign-off command (``signoff run signoff/marlstone.toml -j 8``, 25 minutes)
+read 28 checks passed, ``slack`` failed only because its pending row had
+nothing left under it, ``record`` failed on the count of excepted endpoints
+(7,058 against 7,070 recorded), and ``electrical`` was open on one item:
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: axil_clk_out
+
+Every slew and capacitance pin passed. The slack, per mode and corner, setup
+and hold in ns:
+
+==========  ======================  ======================  ======================
+mode        slow (setup / hold)     typical                 fast
+==========  ======================  ======================  ======================
+func        +0.101 / +0.125         +1.846 / +0.103         +2.745 / +0.063
+bist        +0.101 / +0.125         +1.846 / +0.103         +2.745 / +0.063
+shift       +17.704 / +0.124        +18.420 / +0.103        +18.841 / +0.063
+==========  ======================  ======================  ======================
+
+Recovery +4.864 ns at slow, removal +0.266 ns at fast. The worst setup path
+runs from ``m_axis_tready`` to the output queue's count; the worst fast hold
+from a west register stage into an engine's ``cfg_llr_scale``. Clock slew
+56.6 ps, port skew 0.469 ns on ``clk`` (limit 0.5), antennas clean, DRC and
+LVS clean, IR drop 0.786% on VDD and 0.65% on VSS, utilization 62.97%.
+
+The port-buffer miss is not new. ``pre_cts.tcl`` takes the port buffer of
+``axil_clk_out`` out, so that the tree builder builds the ``axil_clk`` tree
+on the clock mux's output, and nothing put it back; the release run's report
+shows the same item failing on top-15, where the pending row of the
+electrical check, written for the slew and capacitance pins, hid it.
+``post_cts.tcl`` now puts a held ``sg13g2_buf_8`` beside the port, and the
+port keeps its net.
