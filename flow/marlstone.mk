@@ -146,6 +146,13 @@ $(TOP_OUT)/finished.odb: $(TOP_OUT)/routed.odb
 	$(TOP_ORFS) finish
 	cp $(TOP_RESULTS)/6_final.odb $@
 
+# Cells that the top's ECO does not add. Its repairs read the nets they build from global routes
+# that come out of detailed routing longer in the collector's crowded rows: on top-18, round 3
+# built fanout4080, an sg13g2_buf_1 whose eight loads span 220 x 250 um, and its net extracted
+# at 426 fF (0.19 pF of it coupling, 2.7 kohm) against the buffer's 300 fF limit and the
+# repair's 240 fF. Its smallest buffer then is sg13g2_buf_2, whose limit is 600 fF.
+TOP_ECO_DONT_USE = sg13g2_buf_1
+
 # One session of the timing ECO: phase, input database, parasitics name, output database, and the
 # routing report whose nets are routed again (round 1 only). The memories' and the
 # engines' views join the kit's cells at each corner. Hold on axil_clk is left to sign-off,
@@ -162,7 +169,7 @@ marlstone_eco = ECO_PHASE=$(1) ECO_INPUT=$(2) ECO_NAME=$(3) ECO_ROOT=$(TOP_ROOT)
   ECO_LAYER_RC=$(TOP_ROOT)/flow/marlstone/layer_rc.tcl ECO_REPAIR_PARASITICS=extracted ECO_BUFFER_OVERLOADED=1 ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_ANTENNA_SESSION=1 \
   ECO_REROUTE_REPORT=$(5) \
   ECO_REPORTS=$(TOP_BUILD)/reports/ihp-sg13g2/marlstone/eco \
-  ECO_DONT_USE="$$($(TOP_ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
+  ECO_DONT_USE="$$($(TOP_ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p') $(TOP_ECO_DONT_USE)" \
   FILL_CELLS="$(TOP_FILL_CELLS)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
   openroad -no_init -threads $(TOP_CORES) -exit flow/common/eco.tcl
 
@@ -211,22 +218,25 @@ ifeq ($(TOP_ECO),1)
 	  || { tail -20 $(TOP_BUILD)/eco_antenna2.log; exit 1; }
 	cd $(TOP_ROOT) && $(call marlstone_eco,extract,$(TOP_ECO_RESULTS)/6_1_fill.odb,after) > $(TOP_BUILD)/eco_after.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_after.log; exit 1; }
-	@# Round 3 only where round 2's extraction still shows a miss: a round-2 trial on top-16
-	@# left one capacitance pin on a net that round 2 had built (320 fF against 300 fF)
-	rm -f $(TOP_BUILD)/eco_round3.log $(TOP_BUILD)/eco_antenna3.log $(TOP_BUILD)/eco_after3.log
-	cd $(TOP_ROOT) && if $(TOP_ECO_CLEAN) $(TOP_BUILD)/eco_after.log; then echo "marlstone: round 2 left no miss, no round 3"; else \
+	@# Rounds 3 to 5 only while the last extraction still shows a miss: a round-2 trial on top-16
+	@# left one capacitance pin on a net that round 2 had built (320 fF against 300 fF), and
+	@# top-18's round 3 left ten pins on one net that it had built
+	rm -f $(TOP_BUILD)/eco_round[345].log $(TOP_BUILD)/eco_antenna[345].log $(TOP_BUILD)/eco_after[345].log
+	cd $(TOP_ROOT) && last=after; for round in 3 4 5; do \
+	  if $(TOP_ECO_CLEAN) $(TOP_BUILD)/eco_$$last.log; then echo "marlstone: $$last left no miss, no round $$round"; break; fi; \
 	  for session in 1 2 3 4 5 6; do \
-	    $(call marlstone_eco,repair,$(TOP_ECO_RESULTS)/6_1_fill.odb,after,$(TOP_ECO_RESULTS)/6_1_fill.odb) >> $(TOP_BUILD)/eco_round3.log 2>&1; status=$$?; \
+	    $(call marlstone_eco,repair,$(TOP_ECO_RESULTS)/6_1_fill.odb,$$last,$(TOP_ECO_RESULTS)/6_1_fill.odb) >> $(TOP_BUILD)/eco_round$$round.log 2>&1; status=$$?; \
 	    [ $$status -eq 3 ] || break; done; \
-	  [ $$status -eq 0 ] || { tail -20 $(TOP_BUILD)/eco_round3.log; exit 1; }; \
-	  $(call marlstone_eco,antenna,$(TOP_ECO_RESULTS)/6_1_fill.odb,after3,$(TOP_ECO_RESULTS)/6_1_fill.odb) > $(TOP_BUILD)/eco_antenna3.log 2>&1 \
-	    || { tail -20 $(TOP_BUILD)/eco_antenna3.log; exit 1; }; \
-	  $(call marlstone_eco,extract,$(TOP_ECO_RESULTS)/6_1_fill.odb,after3) > $(TOP_BUILD)/eco_after3.log 2>&1 \
-	    || { tail -20 $(TOP_BUILD)/eco_after3.log; exit 1; }; \
-	fi
+	  [ $$status -eq 0 ] || { tail -20 $(TOP_BUILD)/eco_round$$round.log; exit 1; }; \
+	  $(call marlstone_eco,antenna,$(TOP_ECO_RESULTS)/6_1_fill.odb,after$$round,$(TOP_ECO_RESULTS)/6_1_fill.odb) > $(TOP_BUILD)/eco_antenna$$round.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/eco_antenna$$round.log; exit 1; }; \
+	  $(call marlstone_eco,extract,$(TOP_ECO_RESULTS)/6_1_fill.odb,after$$round) > $(TOP_BUILD)/eco_after$$round.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/eco_after$$round.log; exit 1; }; \
+	  last=after$$round; \
+	done
 	@grep -h "^ECO:" $(TOP_BUILD)/eco_before.log $(TOP_BUILD)/eco.log $(TOP_BUILD)/eco_antenna.log $(TOP_BUILD)/eco_round1.log \
 	  $(TOP_BUILD)/eco_round2.log $(TOP_BUILD)/eco_antenna2.log $(TOP_BUILD)/eco_after.log \
-	  $$(ls $(TOP_BUILD)/eco_round3.log $(TOP_BUILD)/eco_after3.log 2>/dev/null)
+	  $$(ls $(TOP_BUILD)/eco_round[345].log $(TOP_BUILD)/eco_after[345].log 2>/dev/null)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_OUT)/final.v

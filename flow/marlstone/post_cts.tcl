@@ -111,7 +111,10 @@ $buffer setLocation $x $y
 $buffer setPlacementStatus PLACED
 [$buffer findITerm A] connect $source_net
 [$buffer findITerm X] connect $port_net
-# Held from the repairs, whose unbuffering would take it out again
+# Supplies first, then held from the repairs, whose unbuffering would take it out again. A held
+# cell takes no connection (ODB-0369), so global_connect after the hold left its supply pins
+# open, which sign-off's grid check found on top-18.
+global_connect
 $buffer setDoNotTouch 1
 puts "Clock sinks: axil_clk_out driven by [$buffer getName] at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
 
