@@ -157,3 +157,41 @@ shows the same item failing on top-15, where the pending row of the
 electrical check, written for the slew and capacitance pins, hid it.
 ``post_cts.tcl`` now puts a held ``sg13g2_buf_8`` beside the port, and the
 port keeps its net.
+
+Top-18
+------
+
+Top-18 was built at commit f1b4f37 from top-17's placement, with the port
+buffer added after the tree; the flow ran again from the tree. Its ECO:
+
+=================================  =========  ========  ====================
+step                               setup      hold      slew and capacitance
+                                   (ns)       (ns)      pins
+=================================  =========  ========  ====================
+flow's routed database, extracted  -0.788     +0.038    35
+round 1, extracted                 -0.977     +0.057    21
+round 2, extracted                 -0.559     +0.057    2
+round 3, extracted                 +0.351     +0.057    10
+=================================  =========  ========  ====================
+
+Sign-off read setup +0.355 ns (slow) and hold +0.057 ns (fast), with every
+timing item passing, and the port-buffer item passed. It failed on three
+other counts:
+
+* ``grid`` and ``ir``: the port buffer's supply pins were on no net.
+  ``post_cts.tcl`` held the buffer before ``global_connect``, and a held
+  cell takes no connection (ODB-0369), so the supplies were never joined.
+* ``electrical``: 9 slew pins (worst 2.772 ns against 2.507 ns) and 1
+  capacitance pin (426.0 fF against 300 fF), all on one net that round 3
+  built: ``fanout4080``, an ``sg13g2_buf_1`` whose eight loads in lane 2's
+  queue span 220 x 250 um. Its net extracted at 361.7 fF before the slow
+  corner's scaling, 190.9 fF of it coupling, with 2.74 kohm of resistance,
+  where the repair had read it under the 240 fF that its 20% margin allows.
+* ``record``: the slack and the count of excepted endpoints moved from the
+  recorded run.
+
+Round 3's new nets are read from their global routes, which come out of
+detailed routing longer in the collector's crowded rows. The ECO now adds no
+``sg13g2_buf_1`` on the top (its smallest buffer is then ``sg13g2_buf_2``,
+whose limit is 600 fF), runs up to five rounds while the last extraction
+shows any miss, and joins the port buffer's supplies before holding it.

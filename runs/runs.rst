@@ -76,6 +76,15 @@ top-15      top       release run: fanout        -0.418    -0.60      -0.033    
                       routes, full sign-off
 top-16      top       clock sinks to a full      -0.011    -0.01      +0.025    0         0      298,810       ``third_pass.rst``
                       buffer, full sign-off                (1 end)
+engine-11   engine    ECO with the corner        +0.222    0.00       +0.071    0         0      733,223       ``fourth_pass.rst``
+                      scaling fixed, views
+                      rewritten: SIGNOFF PASS
+top-17      top       views of engine-11, ECO    +0.101    0.00       +0.063    0         0      300,169       ``fourth_pass.rst``
+                      on extraction, three
+                      rounds; port buffer miss
+top-18      top       port buffer after the      +0.355    0.00       +0.057    0         0      299,846       ``fourth_pass.rst``
+                      tree; 10 electrical pins,
+                      buffer supplies open
 ==========  ========  =========================  ========  =========  ========  ========  =====  ============  ===========================
 
 Modes ``bist`` read the same slack as ``func`` at both levels, and ``shift``
