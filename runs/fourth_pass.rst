@@ -195,3 +195,22 @@ detailed routing longer in the collector's crowded rows. The ECO now adds no
 ``sg13g2_buf_1`` on the top (its smallest buffer is then ``sg13g2_buf_2``,
 whose limit is 600 fF), runs up to five rounds while the last extraction
 shows any miss, and joins the port buffer's supplies before holding it.
+
+Top-19
+------
+
+Top-19 was built at commit d74f797 (no ``sg13g2_buf_1`` in the ECO, up to
+five rounds, the port buffer's supplies joined) and reached the filled GDS.
+Its ECO read, from its own extractions: before -0.788 ns and 35 pins; round
+1 -0.602 ns and 1 pin; round 2 -2.337 ns and 12 pins; round 3 +0.346 ns,
+hold +0.066 ns and no pin, so no fourth round ran. It has not been through
+the sign-off command.
+
+Flat timing of top-18
+---------------------
+
+``make flat-timing FLAT_JOBS=3`` on top-18's and engine-11's sign-off
+netlists and parasitics passed every mode and corner: setup +0.222 ns at
+slow (inside an engine), hold +0.193 ns slow and +0.014 ns fast, hold across
+the engines' edges +0.346 ns slow and +0.014 ns fast, shift setup
++16.914 ns. The other own checks did not run on top-17, top-18 or top-19.

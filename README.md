@@ -24,10 +24,19 @@ checks pass at both levels. The figures come from the release run
 commit ad4fe24, tagged `v1.0`. Every miss stands in `signoff/pending` with
 its figure and cause.
 
-After the release, top-16 (`runs/third_pass.rst`) moves the one flip-flop
-left on an upper clock net. Its sign-off reads setup -0.011 ns on one
-endpoint and 22 slew and 7 capacitance pins as the only misses, with hold,
-clocks and antennas passing. It is not a release yet.
+After the release, the fourth pass (`runs/fourth_pass.rst`) found that the
+SPEF corner scaling of the engine's views and of the ECO left the timer at
+the nominal extraction, fixed it (`make spef-scale-test`), and moved the
+ECO to the extraction with global routes for changed nets, in up to five
+rounds. Engine-11 reads SIGNOFF PASS with setup +0.222 ns and hold
++0.071 ns (commit 3fa8b83; a clean-checkout engine build reproduced its
+netlist and views exactly). At the top, top-17 met every timing item
+(setup +0.101 ns, hold +0.063 ns) with one port-buffer miss, and top-18
+met timing (+0.355 / +0.057 ns), passed the port buffer and flat timing,
+and missed 9 slew and 1 capacitance pins on one net, with the port buffer's
+supplies open. Top-19, built from the current flow, read no miss in its
+ECO's own extraction (+0.346 ns, hold +0.066 ns) but has not been through
+sign-off: the top is not signed off.
 
 ## Targets and results
 
