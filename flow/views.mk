@@ -14,7 +14,7 @@ VIEWS_MODES = func shift bist
 VIEWS_BUDGETS = /opt/signoff/sdc.tcl
 
 .PHONY: views views-engine views-marlstone views-level views-always views-test marlstone-abstract \
-  marlstone-abstract-test pin-order-engine pin-order-marlstone pin-order-test
+  marlstone-abstract-test pin-order-engine pin-order-marlstone pin-order-test pin-antenna-test
 
 views: views-engine views-marlstone
 
@@ -186,6 +186,7 @@ views-always:
 # The top's abstract and timing views, written as the engine's own flow writes the engine's
 TOP_VIEW_SOURCE ?= $(TOP_OUT)/final.odb
 TOP_VIEW_INPUTS = $(TOP_ROOT)/flow/marlstone/write_views.tcl $(TOP_ROOT)/flow/common/spef_scale.tcl \
+  $(addprefix $(TOP_ROOT)/flow/common/,pin_antenna.tcl pin_antenna.py) \
   $(addprefix $(TOP_ROOT)/constraints/,marlstone.sdc marlstone_func.sdc) \
   $(foreach corner,slow typ fast,$(TOP_ENGINE_VIEWS)/engine_$(corner).lib)
 TOP_VIEW_KEY = $(VIEWS_OUT)/keys/marlstone/abstract.key
@@ -212,6 +213,33 @@ $(TOP_OUT)/marlstone_%.lib: $(TOP_VIEW_KEY)
 	rm -f $@
 	$(call top_view,$*,$@) > $(TOP_OUT)/views/$*.log 2>&1 || { rm -f $@; tail -20 $(TOP_OUT)/views/$*.log; exit 1; }
 	@grep "^views:" $(TOP_OUT)/views/$*.log
+
+# The engine's abstract takes its pins' antenna areas from these two files as well. The list is
+# extended here and not in flow/engine.mk, which is an input of the engine's ECO and would
+# have the ECO run again.
+ENGINE_VIEW_INPUTS += $(addprefix $(ENGINE_ROOT)/flow/common/,pin_antenna.tcl pin_antenna.py)
+
+# The LEF checks must fail on an abstract with one input's gate area or one output's diffusion
+# area left out
+pin-antenna-test: $(ENGINE_OUT)/engine.lef $(TOP_OUT)/marlstone.lef
+	@mkdir -p $(ENGINE_BUILD)/abstract-test $(TOP_BUILD)/abstract-test
+	sed '/^  PIN cfg_llr_scale\[0\]$$/,/^  END cfg_llr_scale\[0\]$$/ { /ANTENNAGATEAREA/d }' $(ENGINE_OUT)/engine.lef \
+	  > $(ENGINE_BUILD)/abstract-test/antenna.lef
+	@if cmp -s $(ENGINE_OUT)/engine.lef $(ENGINE_BUILD)/abstract-test/antenna.lef; then \
+	  echo "engine: the copy without a gate area equals the abstract"; exit 1; fi
+	@echo "engine: checking the abstract without cfg_llr_scale[0]'s gate area, which must fail"
+	@if $(call engine_view,check,$(ENGINE_BUILD)/abstract-test/antenna.lef) > $(ENGINE_BUILD)/abstract-test/antenna.log 2>&1; \
+	  then echo "engine: the check passed an input without a gate area"; exit 1; fi
+	@grep "FLW-0045" $(ENGINE_BUILD)/abstract-test/antenna.log
+	sed '/^  PIN m_axis_tvalid$$/,/^  END m_axis_tvalid$$/ { /ANTENNADIFFAREA/d }' $(TOP_OUT)/marlstone.lef \
+	  > $(TOP_BUILD)/abstract-test/antenna.lef
+	@if cmp -s $(TOP_OUT)/marlstone.lef $(TOP_BUILD)/abstract-test/antenna.lef; then \
+	  echo "marlstone: the copy without a diffusion area equals the abstract"; exit 1; fi
+	@echo "marlstone: checking the abstract without m_axis_tvalid's diffusion area, which must fail"
+	@if $(call top_view,check,$(TOP_BUILD)/abstract-test/antenna.lef) > $(TOP_BUILD)/abstract-test/antenna.log 2>&1; \
+	  then echo "marlstone: the check passed an output without a diffusion area"; exit 1; fi
+	@grep "FLW-0055" $(TOP_BUILD)/abstract-test/antenna.log
+	@echo "views: both checks caught the pin without its antenna area"
 
 # The LEF check must fail on an abstract whose VDD pin is on TopMetal1
 marlstone-abstract-test: $(TOP_OUT)/marlstone.lef

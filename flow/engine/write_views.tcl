@@ -1,5 +1,7 @@
 # Engine hand-off views
 
+source [file join [file dirname [info script]] .. common pin_antenna.tcl]
+
 # Check that a LEF has its supplies on TopMetal1 and covers the whole outline up to there
 proc check_lef {path} {
   set file [open $path]
@@ -24,6 +26,7 @@ proc check_lef {path} {
     }
   }
   puts "views: $path has VDD and VSS on TopMetal1 and covers Metal1 to TopMetal1"
+  check_pin_antenna $path 45
 }
 
 set view $::env(ENGINE_VIEW)
@@ -56,6 +59,7 @@ if {$view eq "lef"} {
 
   write_abstract_lef -bloat_occupied_layers $output
   puts "views: wrote $output from $source"
+  add_pin_antenna $source $output
   check_lef $output
   exit
 }

@@ -1,5 +1,7 @@
 # Top hand-off views
 
+source [file join [file dirname [info script]] .. common pin_antenna.tcl]
+
 # Check that a LEF has every signal pin, its supplies on TopMetal2, and covers the outline
 proc check_lef {path pins} {
   set file [open $path]
@@ -28,6 +30,7 @@ proc check_lef {path pins} {
     }
   }
   puts "views: $path has [llength $pins] signal pins, VDD and VSS on TopMetal2, and covers Metal1 to TopMetal2"
+  check_pin_antenna $path 55
 }
 
 set view $::env(TOP_VIEW)
@@ -62,6 +65,7 @@ if {$view in {lef check}} {
 
   write_abstract_lef -bloat_occupied_layers $output
   puts "views: wrote $output from $source"
+  add_pin_antenna $source $output
   check_lef $output $pins
   exit
 }
