@@ -15,16 +15,16 @@ engine,timed_endpoints,36208
 engine,wire_length_um,1.84805e+06
 marlstone,bench_carriers,40
 marlstone,bench_latency_cycles,5438
-marlstone,cell_area_um2,300503
+marlstone,cell_area_um2,299432
 marlstone,core_area_um2,1.03279e+07
 marlstone,die_area_um2,1.04672e+07
-marlstone,excepted_endpoints,7084
+marlstone,excepted_endpoints,7064
 marlstone,exceptions,23
-marlstone,hold_slack_ns,0.065977
+marlstone,hold_slack_ns,0.054558
 marlstone,max_delays_ns,73.547
 marlstone,period_ns,8.547
-marlstone,power_mw,122.05
-marlstone,setup_slack_ns,0.345644
+marlstone,power_mw,122.066
+marlstone,setup_slack_ns,0.128199
 marlstone,synth_cells,9473
-marlstone,timed_endpoints,19283
-marlstone,wire_length_um,2.02261e+06
+marlstone,timed_endpoints,19273
+marlstone,wire_length_um,1.99798e+06
