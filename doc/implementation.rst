@@ -289,7 +289,12 @@ Engine views
 ------------
 
 The engine's abstract covers Metal1 to TopMetal1 over the whole outline and
-has its supply pins on TopMetal1. Its Liberty views are written from the
+has its supply pins on TopMetal1. ``flow/common/pin_antenna.py`` adds the
+gate area behind each input pin and the driver's diffusion area on each
+output pin, since ``write_abstract_lef`` writes none, and the top's antenna
+check and repair saw no gate behind an engine input without them; the LEF
+check of the views fails on a signal pin without its area. Up to top-19 the
+top was routed against an abstract without them (``runs/fourth_pass.rst``). Its Liberty views are written from the
 routed database, one corner a session, so that the fast view does not take
 the slow corner's clock-to-output. Each session extracts the parasitics with
 the kit's rules, writes them to a SPEF whose capacitance it scales as the

@@ -132,6 +132,16 @@ outline, and its ``VDD`` and ``VSS`` pins are TopMetal1 straps. Join them from
 TopMetal2. The top's abstract is obstructed from Metal1 to TopMetal2, and its
 supply pins are the ends of its TopMetal2 straps on the west and east edges.
 
+Both abstracts carry antenna areas on their signal pins, which
+``write_abstract_lef`` leaves out: each input pin the gate area of the
+cells that it reaches inside the level (``ANTENNAGATEAREA``), each output
+pin its driver's diffusion area (``ANTENNADIFFAREA``), summed from the
+cells' own LEF values by ``flow/common/pin_antenna.py``. The wire inside the
+level between the pin and those cells is not counted. An input that reaches
+no cell (ten of the top's, listed as unread inputs in its structure report)
+carries the comment ``# unread input: no cell behind this pin`` instead.
+Your antenna check and repair then see the gates behind the pins.
+
 Each timing model is written in a session that holds only its own corner's
 Liberty, from the functional constraints without their ``set_driving_cell``.
 Its arcs therefore hold no delay of a driver, and you time the ports with the
@@ -229,6 +239,7 @@ target                       result
                              and on a file that sources another
 ``marlstone-abstract``       the top's abstract and timing views in ``build/marlstone/out``
 ``marlstone-abstract-test``  the top's abstract check failing on a ``VDD`` pin on TopMetal1
+``pin-antenna-test``         both abstracts' checks failing on a pin without its antenna area
 ``pin-order-engine``         pin order of the placed engine, checked against its floorplan
 ``pin-order-marlstone``      pin order of the placed top, checked against its floorplan
 ``pin-order-test``           the pin order check failing on two swapped pins and on a

@@ -205,3 +205,58 @@ engines and never reached an extracted result. Their findings (the flow's
 global-route adjustments counted on top of the kept wires, ``-end_incremental``
 taking the wires of resized and restored cells too) are not in the
 committed ECO, which routed top-13 clean as it stands.
+
+Closure, by class
+~~~~~~~~~~~~~~~~~
+
+The classes of this record, from top-12 to the runs that reached SIGNOFF
+PASS at both levels: engine-11 and top-20 (``fourth_pass.rst``). Top-15 is
+the release run's top (``release_1.0.rst``). Figures are the sign-off
+command's, setup at the slow corner and hold at the fast one unless named.
+
+===============================  ==================  ==================  ==================  ==================
+class                            top-12              top-13              top-15              top-20
+===============================  ==================  ==================  ==================  ==================
+verdict                          FAIL                FAIL, 24 passed     FAIL, 26 passed     PASS, 30 passed
+setup, func and bist (ns)        -5.868, 205 ends    -2.342, 96 ends     -0.418, 2 ends      +0.128
+recovery (ns)                    -2.191, 22 ends     +0.355              met                 +4.771
+hold, slow / fast (ns)           -0.231 / -0.156     +0.216 / +0.063     met / -0.033        +0.188 / +0.055
+slew / capacitance pins          132 / 35            59 / 17             37 / 6              0 / 0
+clk port skew (ns, limit 0.5)    0.606               within 0.5          within 0.5          0.477
+clock pin slew, typical (ps)     176.7               225.2, 3 pins       402.7, 1 pin        61.4
+antenna                          1 net, ratio 738    none                2 nets              none, engine
+                                                                                             inputs checked
+ECO routing                      11,708 violations   0 violations        0 violations        0 violations
+DRC markers                      2,049               0                   0                   0
+LVS                              12 of 13            13 of 13            clean               12 of 12
+IR drop, worst rail              0.12%               0.783%              0.786%              0.786%
+flat timing                      -5.868 ns           -2.342 ns           top's own misses    see ``make
+                                                                                             flat-timing``
+===============================  ==================  ==================  ==================  ==================
+
+The engine went from SIGNOFF OPEN (engine-8, TopMetal2 density and one
+partly annotated net) to SIGNOFF PASS at engine-9 and stayed there; engine-11
+reads setup +0.222 ns and hold +0.071 ns with the corner scaling fixed.
+What was changed for each class, and where it is recorded:
+
+* estimate against extraction: fitted layer RC (this record), then the
+  corner scaling fault and the ECO's repairs on the extraction
+  (``fourth_pass.rst``);
+* reset and collector: fanout trees and sized buffers (this record and
+  ``third_pass.rst``);
+* hold: repair on both corners, views one corner a session without the
+  driving cell (``second_pass.rst``, ``third_pass.rst``);
+* ECO after routing: unchanged cells held, only changed nets rerouted, up
+  to five rounds while the extraction shows a miss, no ``sg13g2_buf_1``
+  (``fourth_pass.rst``);
+* electrical and clocks: port buffer on ``axil_clk_out`` after the tree,
+  clock sinks to a full buffer (``third_pass.rst``, ``fourth_pass.rst``);
+* antenna: the engine's abstract carries its pins' antenna areas, so the
+  top's repair and the sign-off check see the engines' inputs
+  (``fourth_pass.rst``).
+
+The ECO rounds still do not improve steadily: top-20's first round read
+-0.667 ns after starting at -0.385 ns, and top-19's second -2.337 ns after
+-0.602 ns, because nets that a round builds in the collector's crowded rows
+come out of detailed routing longer than their global routes read. The
+rounds end clean within the five allowed, but that margin is not designed.

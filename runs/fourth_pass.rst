@@ -1,7 +1,7 @@
 Fourth pass
 ===========
 
-This record covers engine-11 and top-17. Both were built one stage at a
+This record covers engine-11 and top-17 to top-20. Each was built one stage at a
 time at eight threads on the build machine, from the commits named below.
 
 The corner scaling fault
@@ -203,8 +203,40 @@ Top-19 was built at commit d74f797 (no ``sg13g2_buf_1`` in the ECO, up to
 five rounds, the port buffer's supplies joined) and reached the filled GDS.
 Its ECO read, from its own extractions: before -0.788 ns and 35 pins; round
 1 -0.602 ns and 1 pin; round 2 -2.337 ns and 12 pins; round 3 +0.346 ns,
-hold +0.066 ns and no pin, so no fourth round ran. It has not been through
-the sign-off command.
+hold +0.066 ns and no pin, so no fourth round ran.
+
+The sign-off command (``signoff run signoff/marlstone.toml -j 8``, 24
+minutes, with engine-11's passing run beside it) failed only on two
+bookkeeping items: the electrical check's pending row had nothing left
+under it, and the recorded slack and excepted-endpoint count had moved
+(setup +0.346 ns against -0.011 ns, 7,084 endpoints against 7,070). With
+the row removed, ``signoff run signoff/marlstone.toml -j 8 --record`` read::
+
+    SIGNOFF PASS marlstone: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The slack of top-19, per mode and corner, setup and hold in ns (shift setup
+is the worst of its register and output paths, to ``scan_out[3]``):
+
+==========  ======================  ======================  ======================
+mode        slow (setup / hold)     typical                 fast
+==========  ======================  ======================  ======================
+func        +0.346 / +0.204         +1.923 / +0.125         +2.771 / +0.066
+bist        +0.346 / +0.204         +1.923 / +0.125         +2.771 / +0.066
+shift       +16.854 / +0.204        +17.862 / +0.125        +18.312 / +0.066
+==========  ======================  ======================  ======================
+
+Recovery +4.540 ns and removal +0.902 ns at slow, removal +0.344 ns at fast.
+The worst setup path runs from east stage 3's ``word_valid`` to the
+collector's tag store, the worst fast hold from west stage 0's
+``cfg_llr_scale[0]`` into engine 0. No pin misses its slew, capacitance or
+fanout limit at any corner (worst slew 0.464 ns against 0.595 ns on a
+staging memory's address pin at slow). Clock slew 61.5 ps (typical, limit
+150 ps); port skew 0.390 ns on ``clk`` (limit 0.5 ns), 0.014 ns on
+``axil_clk`` and 0.004 ns on ``tck``. Static IR drop 0.786% on VDD and
+0.651% on VSS (limit 1%). DRC 0 markers, LVS 12 of 12 (the engine from its
+passing run, the memories as the kit's black boxes), antennas 0 nets, 0
+router violations. Cell area 300,503 um2, 15,114 placed cells, utilization
+62.97%, power 122.05 mW at the typical corner on the workload.
 
 Flat timing of top-18
 ---------------------
@@ -214,3 +246,99 @@ netlists and parasitics passed every mode and corner: setup +0.222 ns at
 slow (inside an engine), hold +0.193 ns slow and +0.014 ns fast, hold across
 the engines' edges +0.346 ns slow and +0.014 ns fast, shift setup
 +16.914 ns. The other own checks did not run on top-17, top-18 or top-19.
+
+Antennas at the engine's pins
+-----------------------------
+
+The sign-off command's antenna check of top-19 passed with a note that the
+engine's inputs were not checked, since the engine's abstract carried no
+``ANTENNAGATEAREA``. ``write_abstract_lef`` writes no antenna values, so the
+top's own check and repair had never seen a gate behind an engine input
+either. Two probes on top-19's filled GDS:
+
+* The kit's antenna deck, copied with the drivers' diffusion left out as
+  protection (only diode devices count), which is stricter than the kit's
+  reading, since the kit's deck counts a driver that only a higher metal
+  joins. It ran 19 minutes and marked gates at 10 places. Two are inputs
+  inside engines: ``u_engine2``'s ``rst_n`` (cumulative Metal3 ratio 1,277
+  against 200) and ``u_engine0``'s ``scan_enable`` (Metal4, 579). The
+  other eight are the ``D`` pins of the west stages' ``mbist_fail``
+  registers (Metal4, 235 to 389), on nets that engine outputs drive; those
+  drivers join the nets at their Metal3 pins, below the layer marked, so
+  they are the strict copy's reading and not damage.
+* OpenROAD's ``check_antennas`` on top-19's routing, read with an engine
+  abstract that carries the gate area behind each input and the diffusion
+  area of each output's driver: two nets, the same two engine inputs
+  (``fanout_tree_core_rst_n_0_3_net`` into ``u_engine2/rst_n``, cumulative
+  ratio 1,264, and ``fanout_tree_net1691_0_44_net`` into
+  ``u_engine0/scan_enable``, 685), and none of the eight registers.
+
+Both abstracts now carry those areas (``flow/common/pin_antenna.py``; the
+LEF check of the views fails on a signal pin without one, shown by
+``make pin-antenna-test``). The engine's netlist, GDS and sign-off are
+unchanged; its abstract is an input of the top's plan, so the top ran again
+from its floorplan (top-20).
+
+Top-20
+------
+
+Top-20 was built at commit a299991 against the annotated engine abstract,
+from the floorplan to the filled GDS in 50 minutes at eight threads. Its
+antenna repair after global routing inserted 18, 29, 18 and 3 diodes over
+four rounds and ended with no violation (the log gives counts, not which
+nets; top-19's build logs were overwritten, so the counts are not compared). The ECO, each figure from its own session's extraction:
+
+=================================  =========  ========  ====================
+step                               setup      hold      slew and capacitance
+                                   (ns)       (ns)      pins
+=================================  =========  ========  ====================
+flow's routed database, extracted  -0.385     +0.041    20
+round 1, extracted                 -0.667     +0.055    4
+round 2, extracted                 +0.411     +0.055    0
+=================================  =========  ========  ====================
+
+Round 1 rerouted 738 nets and round 2 255; the resizer could not read one
+changed net's global route in round 2 (RSZ-0074), which was held. No third
+round ran. ``signoff run signoff/marlstone.toml -j 8 --record`` (24 minutes,
+with engine-11's passing run beside it) read::
+
+    SIGNOFF PASS marlstone: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The antenna check now checks the engine's inputs (its note about them is
+gone) and passes. Slack per mode and corner, setup and hold in ns:
+
+==========  ======================  ======================  ======================
+mode        slow (setup / hold)     typical                 fast
+==========  ======================  ======================  ======================
+func        +0.128 / +0.188         +1.769 / +0.127         +2.701 / +0.055
+bist        +0.128 / +0.188         +1.769 / +0.127         +2.701 / +0.055
+shift       +16.914 / +0.188        +17.788 / +0.127        +18.289 / +0.055
+==========  ======================  ======================  ======================
+
+Recovery +4.771 ns at slow; removal +0.902 ns at slow and +0.227 ns at
+fast. The worst setup path starts at the input ``m_axis_tready`` and ends
+on the output queue's count, and the ECO's session, which read +0.411 ns,
+did not show it as its worst; the gap between the two on that input path
+was not investigated. The worst fast hold is west stage 0's
+``cfg_llr_scale[0]`` into engine 0, as on top-17 to top-19. No pin misses
+its slew, capacitance or fanout limit (worst slew 0.471 ns against
+0.595 ns, the reorder memory's ``B_ADDR[4]`` at slow). Clock slew 61.4 ps
+typical; port skew 0.477 ns on ``clk`` against 0.5 ns, the thinnest margin
+of the run, 0.013 ns on ``axil_clk``. IR drop 0.786% on VDD and 0.652% on
+VSS. DRC 0, LVS 12 of 12, antennas 0, router violations 0. Cell area
+299,432 um2, 15,020 placed cells, utilization 62.96%, 122.07 mW.
+
+The strict antenna deck on top-20's GDS (19 minutes) marks no gate inside
+an engine. It marks the same eight ``mbist_fail`` registers as on top-19,
+whose engine drivers join at Metal3, and three top gates whose cumulative
+ratio reaches 200.1 to 201.6 against 200 with every single layer under
+200; their drivers are top cells joined at Metal1, which the strict copy
+does not count.
+
+Layout pictures
+---------------
+
+``runs/images/engine_routed.png`` (engine-11) and
+``runs/images/marlstone_routed.png`` (top-20) are drawn from each level's
+merged GDS before fill by ``flow/common/layout_image.py`` (``make
+engine-gds-image marlstone-gds-image``).

@@ -85,6 +85,18 @@ top-17      top       views of engine-11, ECO    +0.101    0.00       +0.063    
 top-18      top       port buffer after the      +0.355    0.00       +0.057    0         0      299,846       ``fourth_pass.rst``
                       tree; 10 electrical pins,
                       buffer supplies open
+top-19      top       ECO without buf_1, up to   +0.346    0.00       +0.066    0         0      300,503       ``fourth_pass.rst``
+                      five rounds, port buffer
+                      supplies joined: SIGNOFF
+                      PASS
+top-20      top       engine abstract with pin   +0.128    0.00       +0.055    0         0      299,432       ``fourth_pass.rst``
+                      antenna areas, two ECO
+                      rounds: SIGNOFF PASS
+signoff-2   both      make signoff on a clean    +0.222,   0.00       +0.071,   0         0      733,223,      ``fourth_pass.rst``
+                      checkout of a299991:       +0.128               +0.055                     299,432
+                      both levels SIGNOFF PASS,
+                      netlists as engine-11
+                      and top-20
 ==========  ========  =========================  ========  =========  ========  ========  =====  ============  ===========================
 
 Modes ``bist`` read the same slack as ``func`` at both levels, and ``shift``
