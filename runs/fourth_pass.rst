@@ -335,6 +335,80 @@ ratio reaches 200.1 to 201.6 against 200 with every single layer under
 200; their drivers are top cells joined at Metal1, which the strict copy
 does not count.
 
+Signoff-2: make signoff on a clean checkout
+-------------------------------------------
+
+``make signoff THREADS=8`` ran in a fresh clone with an empty build folder
+on the 15-core build machine. It started at commit ac73ad6; its engine
+flow (``engine-gds``) ran from 14:45:15 to 15:19:57. During the engine's
+sign-off that run was stopped, the clone moved to a299991 (the pin antenna
+areas) and ``make signoff THREADS=8`` started again in the same build
+folder at 15:41:01: the engine's flow was up to date, since a299991
+changes none of its inputs, and the abstract, the engine's sign-off and
+everything after ran at a299991. While the top's sign-off ran, the clone
+took e64d957, which changes only ``runs/signoff.csv`` (top-20's recorded
+figures). A second top ran beside it in the working build for most of that
+time, and CI for 15 minutes.
+
+The netlists of both levels and the engine's abstract are byte for byte
+those of engine-11 and top-20, and every figure of the top's sign-off
+report equals top-20's but the bench's simulation time.
+
+=====================  ======  =============================================
+step                   result  figure
+=====================  ======  =============================================
+engine-gds             pass    (from the first start) 34 min 42 s
+engine-abstract        pass    abstract with pin antenna areas, three views
+signoff-engine         pass    SIGNOFF PASS engine: 30 passed; not
+                               applicable: frozen, rebuilt, levels, faults
+marlstone-gds          pass    top to the filled GDS
+signoff-marlstone      pass    SIGNOFF PASS marlstone: 31 passed; not
+                               applicable: frozen, rebuilt, faults
+own-checks             pass    see below
+views                  WALLVIEWS
+=====================  ======  =============================================
+
+The own checks of signoff-2, all passing, each followed by its test on a
+broken input (metrics, gatesim, flat timing, density, fill, pin grid), which
+passed as well:
+
+======================  ==============================================================
+own check               figure
+======================  ==============================================================
+metrics-engine          utilization 63.57% (target 52%, 51 to 67% allowed), decap worst
+                        tile 5.38%, spares 1.55%, worst flip-flop 81.3 um from a spare
+metrics-marlstone       utilization 62.90% (plan 61.95%), decap in all 207 tiles, worst
+                        7.10%, spares 1.80%, worst flip-flop 129.8 um
+gatesim                 scan: 8 chains at each level (engine 620 to 621 flip-flops, top
+                        2,737 to 2,741 through the engines); no control output unknown
+                        after reset; BIST passes on all ten memories
+flat-timing             every mode and corner met (table below)
+density-engine          largest step 11.92 points (Metal3)
+density-marlstone       largest step 12.39 points (Metal3), TopMetal2 10.05
+pin-grid-marlstone      pass
+======================  ==============================================================
+
+Flat timing of engine-11 in top-20, extracted, clocks propagated, in ns:
+
+======  ===============  =========  ========  ============  =============
+mode    corner           setup WNS  hold WNS  hold into     hold out of
+                                              the engines   the engines
+======  ===============  =========  ========  ============  =============
+func    slow_1p08V_125C  +0.128     +0.188    +0.322        +1.730
+func    fast_1p32V_m40C  +2.701     +0.012    +0.012        +0.608
+shift   slow_1p08V_125C  +16.914    +0.188    +0.322        +1.730
+shift   fast_1p32V_m40C  +18.289    +0.012    +0.012        +0.608
+bist    slow_1p08V_125C  +0.128     +0.188    +0.322        +1.730
+bist    fast_1p32V_m40C  +2.701     +0.012    +0.012        +0.608
+======  ===============  =========  ========  ============  =============
+
+The fast hold into the engines, +0.012 ns flat, is the top's worst fast
+hold path (``u_west_stage0/cfg_llr_scale[0]`` into engine 0), which the
+top's sign-off with the engine's timing views reads at +0.055 ns. The views
+read that edge 43 ps more optimistic than the flat design, as they did on
+top-18 (+0.057 against +0.014). The cause was not found; the views are
+written one corner a session and without the driving cell.
+
 Layout pictures
 ---------------
 

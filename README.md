@@ -37,7 +37,7 @@ figures come from the same sign-off runs.
 |---|---|---|---|
 | core clock at slow, 1.08 V, 125 C | 117 MHz (8.547 ns), 250 ps setup and 50 ps hold uncertainty, 5% OCV | engine: setup +0.222 ns (slow), hold +0.071 ns (fast), every mode; top: setup +0.128 ns (slow), hold +0.055 ns (fast), every mode; flat: see below | engine-11, top-20, signoff-2 |
 | scan shift | 25 MHz (40 ns) | engine setup +9.563 ns; top +16.914 ns, hold as func | engine-11, top-20 |
-| flat timing across the hierarchy | as the levels | setup -0.418 ns slow and hold -0.033 ns fast, the top's own misses; hold across the engines' edges +0.014 ns fast, +0.351 ns slow | top-15, `make flat-timing` |
+| flat timing across the hierarchy | as the levels | every mode and corner met: setup +0.128 ns slow; hold +0.188 ns slow, +0.012 ns fast; hold across the engines' edges +0.322 ns slow, +0.012 ns fast | signoff-2, `make flat-timing` |
 | carriers at four lanes | 40 | 40, the workload's offered rate, sustained | bench `workload` |
 | latency, last sample to last LLR, an engine free | 7,000 cycles at most | 5,438 cycles | bench `latency` |
 | engine occupancy per burst | 6,500 cycles at most | 5,418 cycles | DFSE schedule, engine guide |
@@ -53,13 +53,16 @@ figures come from the same sign-off runs.
 | DRC, LVS, antennas | clean on the merged GDS with fill | DRC 0 and LVS clean at both levels; antennas clean at both levels, the engines' inputs included | engine-11, top-20 |
 | testbench | 12 runs pass, mutants caught | 12 of 12 pass on RTL and on both netlists; mutants 26 of 30 at both levels (26 needed) | engine-11, top-20 |
 | coverage | 90% lines and branches | engine 99.7% and 99.7%; top 99.6% and 98.8% | engine-11, top-20 |
-| scan, reset and BIST on the final netlists | shown by simulation | 8 chains shift at each level (engine 620 to 621, top 2,737 to 2,741 flip-flops), no control output unknown 64 cycles after reset, BIST passes on all ten memories from the register and the TAP | top-15, own script |
+| scan, reset and BIST on the final netlists | shown by simulation | 8 chains shift at each level (engine 620 to 621, top 2,737 to 2,741 flip-flops), no control output unknown 64 cycles after reset, BIST passes on all ten memories from the register and the TAP | signoff-2, own script |
 
 Open items that the sign-off command judges stand in `signoff/pending`.
 The static channel profile is a known weakness of the backward passes
 (design review case S2), and the per-pass symbol time is listed as case A1.
 Thin margins on top-20: `clk` port skew 0.477 ns against 0.5 ns, top Activ
-density 35.27% against 35%, and hold +0.055 ns at the fast corner. The
+density 35.27% against 35%, and hold at the fast corner, +0.055 ns in the
+top's sign-off with the engine's views but +0.012 ns into the engines'
+inputs in the flat run, so the views read hold across the engines' edges
+43 ps more optimistic than the flat design. The
 top's ECO rounds do not improve steadily (top-20's first round went from
 -0.385 to -0.667 ns before its second closed at +0.411 ns), so its clean
 finish within five rounds is observed, not designed (`runs/closure.rst`).
@@ -80,7 +83,7 @@ The test command that continuous integration runs is
 which runs the model's self-test, the sign-off groups `lock`, `design`,
 `bench`, `mutants` and `coverage`, the engine's flow through placement with
 its floorplan and scan check, and `signoff run --early` on both levels. It
-took 13 min 44 s on a clean checkout with 15 cores and an empty `HOME`. Other targets are listed by
+took 14 min 45 s on a clean checkout of e64d957 with 15 cores and an empty `HOME`, beside two sign-off runs. Other targets are listed by
 `make help`.
 
     make signoff
