@@ -350,6 +350,12 @@ took e64d957, which changes only ``runs/signoff.csv`` (top-20's recorded
 figures). A second top ran beside it in the working build for most of that
 time, and CI for 15 minutes.
 
+From the second start to the end took 2 h 42 min 29 s (peak 11.9 GB in
+one process); with the engine flow of the first start, the run's wall time
+is 3 h 17 min 11 s, leaving out the 21 minutes of abstract and engine
+sign-off that the first start discarded. Every step passed, and
+``build/logs/summary.txt`` lists all seven as PASS.
+
 The netlists of both levels and the engine's abstract are byte for byte
 those of engine-11 and top-20, and every figure of the top's sign-off
 report equals top-20's but the bench's simulation time.
@@ -365,7 +371,7 @@ marlstone-gds          pass    top to the filled GDS
 signoff-marlstone      pass    SIGNOFF PASS marlstone: 31 passed; not
                                applicable: frozen, rebuilt, faults
 own-checks             pass    see below
-views                  WALLVIEWS
+views                  pass    both levels' hand-off views written
 =====================  ======  =============================================
 
 The own checks of signoff-2, all passing, each followed by its test on a

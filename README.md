@@ -96,7 +96,8 @@ simulations, each followed by the test that shows it failing on a broken
 input. The sign-off command measures everything else. Its summary is
 written to `build/logs/summary.txt`. The flow runs at eight threads, the
 thread count at which its results were recorded, and `make signoff
-THREADS=8` took 3 h 55 min on a clean checkout (signoff-1).
+THREADS=8` took 3 h 17 min on a clean checkout, both levels at SIGNOFF
+PASS (signoff-2, `runs/fourth_pass.rst`).
 
 `make views`, which `make signoff` also runs, writes the hand-off views of
 each level into `build/views/engine` and `build/views/marlstone`: the filled
