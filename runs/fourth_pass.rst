@@ -14,14 +14,14 @@ kit's rules and the same cut resistances, so the two SPEFs were timed side by
 side on top-16's final database, one corner loaded, with the functional
 constraints:
 
-====================================================  ==============  ==============
-net or figure                                         ECO's slow SPEF  sign-off's
-====================================================  ==============  ==============
-``lane[0].u_queue/net1992`` wire capacitance          234.8 fF         263.0 fF
-``lane[0].u_queue/_0175_`` wire capacitance           208.2 fF         233.2 fF
-``lane[0].u_queue/net1997`` wire capacitance          98.8 fF          110.6 fF
-setup slack of the path                               +0.650 ns        -0.011 ns
-====================================================  ==============  ==============
+====================================================  ================  ================
+net or figure                                         ECO's slow SPEF   sign-off's
+====================================================  ================  ================
+``lane[0].u_queue/net1992`` wire capacitance          234.8 fF          263.0 fF
+``lane[0].u_queue/_0175_`` wire capacitance           208.2 fF          233.2 fF
+``lane[0].u_queue/net1997`` wire capacitance          98.8 fF           110.6 fF
+setup slack of the path                               +0.650 ns         -0.011 ns
+====================================================  ================  ================
 
 Sign-off's values are the ECO's times 1.12 exactly. The ECO's slow SPEF
 carried the scaled total on each ``*D_NET`` line, but its capacitances were
