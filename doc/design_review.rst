@@ -201,11 +201,11 @@ Findings
        lanes. With two passes side by side, one pass advances a symbol every
        40 cycles, and only the lanes take a symbol every 20.
      - moderate
-     - None in the design, whose burst, carrier and latency budgets are all
-       met with margin. The requirement is read as lane cycles per symbol
-       (20 of 24), the per-pass figure of 40 is stated in the budget table,
-       and the reading is listed as open until the requirement's owner
-       accepts it.
+     - None in this release, so the requirement is missed: one pass takes 40
+       cycles per symbol against at most 24. The burst, carrier and latency
+       budgets are met with margin, and the figure stands in
+       ``signoff/pending``. The next release redesigns the per-symbol loop
+       to meet 24 cycles per pass.
      - DFSE schedule document, ``latency``
    * - A2
      - At eight lanes the slot is 17 cycles, set by the 17-step work after

@@ -150,8 +150,10 @@ decision, the tap update one tap at a time and the next cancellation terms,
 while the other pass issues its branch metrics. The passes of a pair are
 independent, because pass 3 starts from the fitted taps and not from pass 1,
 and pass 4 starts from pass 3 alone. A pass therefore advances one symbol
-every 40 cycles, and the lanes one symbol every 20. The cycle-by-cycle
-schedule is given in the DFSE schedule document.
+every 40 cycles, and the lanes one symbol every 20. This misses the
+requirement of at most 24 cycles per symbol in each pass, and the next release
+redesigns the per-symbol loop to meet it. The cycle-by-cycle schedule is given
+in the DFSE schedule document.
 
 ==========================================  ==========================  ========
 figure                                      derivation at four lanes    value

@@ -41,7 +41,7 @@ figures come from the same sign-off runs.
 | carriers at four lanes | 40 | 40, the workload's offered rate, sustained | bench `workload` |
 | latency, last sample to last LLR, an engine free | 7,000 cycles at most | 5,438 cycles | bench `latency` |
 | engine occupancy per burst | 6,500 cycles at most | 5,418 cycles | DFSE schedule, engine guide |
-| cycles per symbol per pass at four lanes | 24 | 20 lane cycles; one pass advances every 40 (two passes interleaved), open | DFSE schedule |
+| cycles per symbol per pass at four lanes | 24 at most | **missed**: 40 per pass (two passes share the lanes in alternate 20-cycle slots); the next release redesigns the loop | DFSE schedule |
 | engine cells after synthesis | 16,000 planned (limit 48,000) | 32,903 | engine-11 |
 | top cells after synthesis, own logic | 13,000 planned (limit 39,000) | 9,473 | top-20 |
 | outlines | top about 2:3, engines in one column | engine 1,720.32 x 865.62 um; top 2,644.80 x 3,957.66 um (0.668) | engine-11, top-20 |
