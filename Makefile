@@ -5,13 +5,14 @@ PYTHON ?= python3
 THREADS ?= 4
 export TMPDIR ?= /tmp
 
-.PHONY: all model model-test bench mutants ci ci-flow spef-scale-test signoff signoff-engine signoff-marlstone own-checks clean help
+.PHONY: all model model-test bench bist-fault mutants ci ci-flow spef-scale-test signoff signoff-engine signoff-marlstone own-checks clean help
 
 all: model bench
 
 help:
 	@echo "make model             regenerate ROMs and test cases, print the model's error rates"
 	@echo "make bench             signoff lock,design,bench at both levels"
+	@echo "make bist-fault        memory BIST with a stuck read bit, on the RTL"
 	@echo "make engine-place      engine flow up to detailed placement"
 	@echo "make marlstone-place   top flow up to detailed placement"
 	@echo "make ci                the checks that continuous integration runs"
@@ -38,6 +39,11 @@ bench:
 mutants:
 	signoff run signoff/marlstone.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/marlstone.mutants
 
+# Memory BIST on the RTL with a read bit stuck in one engine memory and in one top memory,
+# then on a fault-free design and with the wrong memory expected, both of which must fail
+bist-fault:
+	$(PYTHON) scripts/bist_fault.py --threads $(THREADS) --out build/bist-fault
+
 # Engine to placement, its floorplan and scan check, and the early sign-off of both levels
 ci-flow:
 	$(MAKE) engine-place ENGINE_CORES=$(THREADS)
@@ -63,14 +69,14 @@ ci:
 	$(MAKE) model-test
 	@echo "ci: benches, mutants and the engine flow, side by side"
 	@mkdir -p build/ci
-	$(MAKE) bench > build/ci/bench.log 2>&1 & bench=$$!; \
+	{ $(MAKE) bench && $(MAKE) bist-fault; } > build/ci/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) mutants > build/ci/mutants.log 2>&1 & mutants=$$!; \
 	$(MAKE) ci-flow > build/ci/flow.log 2>&1 & flow=$$!; \
 	status=0; \
 	wait $$bench || { echo "ci: bench failed"; status=1; }; \
 	wait $$mutants || { echo "ci: mutants failed"; status=1; }; \
 	wait $$flow || { echo "ci: flow failed"; status=1; }; \
-	grep -h "^SIGNOFF\|^FAIL\|^ERROR" build/ci/bench.log build/ci/mutants.log build/ci/flow.log; \
+	grep -h "^SIGNOFF\|^FAIL\|^ERROR\|^bist_fault: \(PASS\|FAIL\)$$" build/ci/bench.log build/ci/mutants.log build/ci/flow.log; \
 	tail -n 20 build/ci/flow.log; \
 	exit $$status
 

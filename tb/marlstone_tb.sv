@@ -746,6 +746,53 @@ module marlstone_tb;
     wait_drained(12000);
   endtask
 
+  // Expect a finished march that failed on one memory alone
+  task automatic expect_bist_fail(input int memory);
+    logic [31:0] status;
+    read_status(status);
+    if (status[3:1] != 3'b110) begin
+      fail($sformatf("STATUS 0x%02h after BIST with a faulty memory, expected done with fail", status));
+    end
+    reg_expect(REG_BIST_RESULT, 32'(1) << memory, "BIST_RESULT");
+  endtask
+
+  // BIST with one memory's read data stuck, from the register and then from the TAP
+  // The stuck bit is forced from outside the bench (tb/bist_fault_tb.sv), and
+  // +fault_memory names the memory that must fail, numbered as in BIST_RESULT.
+  task automatic run_bist_fault();
+    int memory;
+    bit acknowledged;
+    longint unsigned done_cycle;
+    longint unsigned issued;
+    logic [15:0] captured;
+    watchdog_cycles = 100000;
+    if (!$value$plusargs("fault_memory=%d", memory) || memory < 0 || memory > 9) begin
+      fail("+test=bist_fault needs +fault_memory from 0 to 9");
+      return;
+    end
+    configure(SETTINGS_A);
+
+    note($sformatf("BIST from the register, memory %0d expected to fail", memory));
+    reg_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_BIST_START);
+    wait_bist_done(100000, done_cycle);
+    expect_bist_fail(memory);
+
+    note($sformatf("BIST from the TAP, memory %0d expected to fail", memory));
+    tap_select_bist();
+    tap_request(acknowledged);
+    if (!acknowledged) begin
+      fail("TAP BIST request not acknowledged");
+    end
+    tap_release();
+    issued = cycle;
+    do begin
+      tap_bist(1'b0, captured);
+    end while (!captured[4] && cycle < issued + 100000);
+    check_equal("BIST register after a march with a faulty memory", 32'(captured),
+                (32'(1) << (memory + 6)) | 32'h30);
+    expect_bist_fail(memory);
+  endtask
+
   task automatic run_cfgchange();
     int first;
     bit aborted;
@@ -1303,6 +1350,7 @@ module marlstone_tb;
       "regs_tap": run_regs_tap();
       "channels": run_channels();
       "test_mode_reset": run_test_mode_reset();
+      "bist_fault": run_bist_fault();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
