@@ -649,6 +649,17 @@ module marlstone_tb;
     end
     expect_bist_pass();
 
+    // From an idle block the sequence has a fixed length, so a second march
+    // must be seen done after the same number of cycles as the first.
+    note("BIST from the register with the block idle, again");
+    start = cycle;
+    reg_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_BIST_START);
+    wait_bist_done(100000, done_cycle);
+    if (done_cycle - start > march_cycles + 2 || done_cycle - start + 2 < march_cycles) begin
+      fail($sformatf("BIST took %0d cycles from idle, %0d the first time", done_cycle - start, march_cycles));
+    end
+    expect_bist_pass();
+
     note("BIST from the register in the middle of burst 4");
     fork
       source.send_list(id_range(first, 6), GAP_NONE, aborted);
@@ -1151,6 +1162,8 @@ module marlstone_tb;
   // rather than after a fixed number of edges.
   localparam int SWEEP_LIMIT = 40;
   localparam longint unsigned STEP_CYCLES = 20000;
+  localparam int START_SWEEP_FIRST = 4;
+  localparam int START_SWEEP_LAST = 14;
 
   // Enter test mode through a core reset
   task automatic enter_test_mode();
@@ -1218,6 +1231,44 @@ module marlstone_tb;
     expect_counts(4, 0);
   endtask
 
+  // Stop clk a number of edges after the last beat of a round of four bursts
+  // The fourth burst goes to engine 3 while the others load or equalize, so
+  // the reset finds engine 3 near its start.
+  task automatic reset_at_start(input int first, input int offset);
+    bit aborted;
+    longint unsigned target;
+    target = source.accepted_beats + longint'(4 * BURST_BEATS);
+    fork
+      source.send_list(id_range(first, 4), GAP_NONE, aborted);
+      begin
+        wait_beats(target);
+        wait_cycles(offset);
+        note($sformatf("rst_n pulsed with clk stopped %0d edges after the last beat of burst 3", offset));
+        stopped_clock_reset();
+      end
+    join
+  endtask
+
+  // Check that the next round finds every engine free
+  task automatic check_engines_free(input int first);
+    bit aborted;
+    longint unsigned latency;
+    int count;
+    expect_reset_values();
+    configure(SETTINGS_A);
+    count = finished.size();
+    source.send_list(id_range(first, 4), GAP_NONE, aborted);
+    wait_drained(12000);
+    expect_counts(4, 0);
+    for (int i = count; i < finished.size(); i++) begin
+      latency = finished[i].last_out - finished[i].last_in;
+      if (latency > 7000) begin
+        fail($sformatf("burst %0d after the reset took %0d cycles with every engine free, limit 7000",
+                       finished[i].id, latency));
+      end
+    end
+  endtask
+
   // Reset each engine in turn while it reads out, and check every engine's next burst
   // In functional use each engine's reset synchronizer holds its reset over two
   // clk edges. Test mode passes rst_n straight through, so only there can a
@@ -1252,6 +1303,17 @@ module marlstone_tb;
         check_after_reset(first + 4);
         steps++;
       end
+    end
+
+    // A burst to an idle engine is started 9 cycles after its last beat is
+    // taken, so the resets step from 4 to 14 edges after that beat.
+    note($sformatf("clk stopped from %0d to %0d edges after the last beat of a round, one edge later each time",
+                   START_SWEEP_FIRST, START_SWEEP_LAST));
+    for (int offset = START_SWEEP_FIRST; offset <= START_SWEEP_LAST; offset++) begin
+      watchdog_cycles = cycle + STEP_CYCLES;
+      reset_at_start(first, offset);
+      check_engines_free(first + 4);
+      steps++;
     end
     note($sformatf("%0d resets with clk stopped", steps));
 
