@@ -14,7 +14,7 @@ VIEWS_MODES = func shift bist
 VIEWS_BUDGETS = /opt/signoff/sdc.tcl
 
 .PHONY: views views-engine views-marlstone views-level views-always views-test marlstone-abstract \
-  marlstone-abstract-test pin-order-engine pin-order-marlstone pin-order-test pin-antenna-test
+  marlstone-abstract-test pin-order-engine pin-order-marlstone pin-order-test pin-antenna-test check-arcs-test
 
 views: views-engine views-marlstone
 
@@ -217,7 +217,17 @@ $(TOP_OUT)/marlstone_%.lib: $(TOP_VIEW_KEY)
 # The engine's abstract takes its pins' antenna areas from these two files as well. The list is
 # extended here and not in flow/engine.mk, which is an input of the engine's ECO and would
 # have the ECO run again.
-ENGINE_VIEW_INPUTS += $(addprefix $(ENGINE_ROOT)/flow/common/,pin_antenna.tcl pin_antenna.py)
+ENGINE_VIEW_INPUTS += $(addprefix $(ENGINE_ROOT)/flow/common/,pin_antenna.tcl pin_antenna.py check_arcs.tcl)
+
+# The timing view's nominal check must fail on a view whose first setup or hold value was moved
+check-arcs-test: $(ENGINE_OUT)/engine_fast.lib
+	@mkdir -p $(ENGINE_BUILD)/arcs-test
+	@echo "engine: writing the fast view with its first setup or hold value moved by 10 ps, which must fail"
+	@if cd $(ENGINE_ROOT) && VIEW_ALTER_CHECK=1 ENGINE_VIEW=fast ENGINE_VIEW_FILE=$(ENGINE_BUILD)/arcs-test/engine_fast.lib \
+	  ENGINE_ABSTRACT_SOURCE=$(ENGINE_ABSTRACT_SOURCE) openroad -no_init -threads $(ENGINE_CORES) -exit flow/engine/write_views.tcl \
+	  > $(ENGINE_BUILD)/arcs-test/fast.log 2>&1; then echo "engine: the check passed a moved value"; exit 1; fi
+	@grep "FLW-0065" $(ENGINE_BUILD)/arcs-test/fast.log
+	@echo "views: the check caught the moved value"
 
 # The LEF checks must fail on an abstract with one input's gate area or one output's diffusion
 # area left out

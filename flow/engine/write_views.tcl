@@ -1,6 +1,7 @@
 # Engine hand-off views
 
 source [file join [file dirname [info script]] .. common pin_antenna.tcl]
+source [file join [file dirname [info script]] .. common check_arcs.tcl]
 
 # Check that a LEF has its supplies on TopMetal1 and covers the whole outline up to there
 proc check_lef {path} {
@@ -170,4 +171,8 @@ if {!$tree} {
   close $file
   puts "views: $dropped clock-tree arcs dropped, since the clock is ideal"
 }
+if {[info exists ::env(VIEW_ALTER_CHECK)] && $::env(VIEW_ALTER_CHECK) eq "1"} {
+  ::alter_first_check_value $output
+}
+::derate_check_arcs $output clk
 puts "views: wrote $output ($view corner) from $source"
