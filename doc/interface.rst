@@ -183,7 +183,9 @@ read 0.
 loaded the ``TSC`` table and set it. Clearing it closes the input at the next
 burst boundary. ``SETTINGS`` may be written at any time: each burst uses the
 value that its engine latches at the burst's channel fit, so a change takes
-effect from a later burst and never within one.
+effect from a later burst and never within one. The start of the fit is not
+visible at the ports, so a write that completes within a few cycles of it
+may take effect from that burst or from the next one, and either is correct.
 
 Memory BIST
 -----------
@@ -345,5 +347,11 @@ holds a complete burst. The staging buffer is a FIFO of whole bursts, read
 only below the address of the last word written in an earlier cycle. The
 reorder buffer holds one first-in first-out region of 64 words per engine,
 and a region is read only at words written in earlier cycles, because its
-read pointer never passes its write pointer. The single-port LLR buffer takes one access per cycle, and the
-engine issues at most one.
+read pointer never passes its write pointer. The single-port LLR buffer takes
+one access per cycle, and the engine issues at most one.
+
+Two engines can offer words for the reorder buffer's write port in the same
+cycle. The order in which the collector writes them is free, because each
+region is first in, first out and only the region of the burst at the head
+of the output is read, so neither the words on ``m_axis`` nor their order
+depend on it.

@@ -109,7 +109,10 @@ choices of the runs that make any. ``+period_ns`` sets the ``clk`` period,
      -
    * - ``bist``
      - Register start with the block idle, a second start while busy (it
-       must not lengthen the march), a register start in the middle of an
+       must not lengthen the march), a third start with the block idle (it
+       must be seen done after the first one's number of cycles, within two,
+       because the sequence from an idle block has a fixed length), a
+       register start in the middle of an
        input burst and a TAP start in mid-traffic. The burst under way
        finishes, no beat is taken until the march is seen to end, every
        burst held at the start leaves first, and traffic resumes with correct
@@ -185,8 +188,14 @@ choices of the runs that make any. ``+period_ns`` sets the ``clk`` period,
        period, whatever spacing the collector's stop requests give the
        words. This is done for ``e`` from 0 to 3, with 36 pulses in all.
        After each pulse the reset values must read back, and four more
-       bursts, one for each engine, must match the model. The run returns to
-       functional mode through a core reset.
+       bursts, one for each engine, must match the model. Then four bursts
+       are sent back to back eleven times, and ``rst_n`` is pulsed the same
+       way 4 to 14 edges after the last beat of the fourth is taken, one edge
+       later each time. A burst for an idle engine is started 9 cycles after
+       its last beat, so the pulses step across the start of engine 3's
+       burst. After each, four more bursts must match the model, each within
+       the latency limit of 7,000 cycles with every engine free. The run
+       returns to functional mode through a core reset.
      - R12
      -
 
@@ -351,11 +360,37 @@ Not tested
 
 * ``DROPPED`` saturating at 65,535 and ``ACCEPTED`` wrapping, which need more
   bursts than a run can afford.
-* Scan shift (``scan_enable`` is held at 0) and a BIST that finds a fault,
-  because the memory models cannot be made to fail from the ports. Both are
-  covered by the gate-level simulations below.
+* Scan shift, because ``scan_enable`` is held at 0. It is covered by the
+  gate-level simulations below. A BIST that finds a fault is run by
+  ``make bist-fault`` (below), outside the sign-off tool's bench, because
+  the fault is forced inside the design.
 * ``tck`` faster or slower than 50 ns, and ``clk`` periods other than the one
   given by ``+period_ns``.
+
+BIST with a faulty memory
+-------------------------
+
+``make bist-fault`` (``scripts/bist_fault.py``) builds the testbench on the
+RTL with Verilator under a second top module, ``tb/bist_fault_tb.sv``, which
+holds bit 13 of one memory's read data at 1 by ``force``. The design is not
+changed. The bench's ``bist_fault`` run starts a BIST from ``BIST_START`` and
+then one from the TAP. Each must end with done and fail set in ``STATUS``,
+``BIST_RESULT`` must hold the faulty memory's bit alone, and the TAP's BIST
+register must show the same bit in its fail field, with fail and done.
+
+=====================================  ==============  ================
+memory forced                          memory named    expected result
+=====================================  ==============  ================
+engine 2's LLR buffer (bit 7)          bit 7           pass
+reorder buffer (bit 1)                 bit 1           pass
+none                                   bit 7           fail
+reorder buffer (bit 1)                 bit 7           fail
+=====================================  ==============  ================
+
+The last two cases show the check failing on a wrong input. The script
+passes only when all four give the expected result, and CI runs it after
+the benches. On commit 689e4c7 each case ran in under 0.5 s, after a build
+of about three minutes on three threads.
 
 Gate-level simulations
 ----------------------
