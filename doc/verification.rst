@@ -147,7 +147,10 @@ choices of the runs that make any. ``+period_ns`` sets the ``clk`` period,
      - ``m_axis_tready`` held at 0 while 16 bursts are offered back to back,
        until the input has stopped for 8,000 cycles, which must not happen
        before 11 bursts are taken. Then random ``m_axis_tready`` with stalls
-       of up to 3,000 cycles until every burst has left. Last, ``ENABLE`` is
+       of up to 3,000 cycles until every burst has left. The same again, with
+       ``m_axis_tready`` falling after word 35 of burst 5, where engine 1's
+       second burst starts its read-out, so that engine 1 holds both halves
+       queued with the earlier burst in half 0. Last, ``ENABLE`` is
        cleared in the middle of a burst, which must finish, and the input
        must stay closed until ``ENABLE`` is set again.
      - S5
@@ -275,63 +278,47 @@ Mutation testing
 ----------------
 
 The sign-off tool's mutants check draws 30 mutants over all modules and 20
-more in control logic. The runs catch 26 of the 30 and 15 of the 20, against
-bars of 26 and 14. You can repeat the check with::
+more in control logic, against bars of 26 and 14. Before the tests below
+were added, the runs caught 26 of the 30 and 15 of the 20 (sign-off runs
+engine-11 and top-20, and a repeat at commit ed74e1f). With them they catch
+MUTANTS_ALL of the 30 and MUTANTS_CONTROL of the 20 (MUTANTS_RUN). You can
+repeat the check with::
 
-    signoff run signoff/marlstone.toml -j 3 --only lock,design,bench,mutants,coverage --out DIR
+    signoff run signoff/marlstone.toml -j 4 --only lock,design,bench,mutants,coverage --out DIR
 
-The ``test_mode_reset`` steps catch the mutant that takes the reset away from
-the merge's one-cycle triple pulse (``u_engine1.u_merge.triple_valid``). In
-functional use the engine's reset synchronizer holds the reset over at least
-two ``clk`` edges. The first of them clears the pulse while the packer behind
-it is still held in reset, so the mutant changes nothing there. It shows only
-after a reset with no ``clk`` edge inside it, and only test mode allows one,
-because there ``rst_n`` passes straight through.
-
-Such a reset catches the mutant only if it comes while the pulse is 1. During
-the read-out the merge hands its triples to the packer in runs, with gaps of
-up to four cycles that the collector's stop requests make, and where the gaps
-fall depends on the traffic before the burst. The steps therefore pulse the
-reset after every ``clk`` edge from word 52 to word 55 of each engine's
-read-out, nine edges for each engine. Earlier they pulsed it once, after the
-edge that takes word 52, and that edge fell into a gap once the collector's
-bypass path gained a register. In ``regs_tap`` the pulses at edges 4 to 8
-after word 52 of engine 1 catch the mutant, and those at edges 0 to 3 do
-not.
-
-The four survivors over all modules change nothing at the ports, for the
-reasons below. For each of them, ``m_axis`` and ``s_axis_tready`` were traced
-in every cycle of all twelve runs, and the trace matched that of the
-unmutated design. These traces were taken before the ``test_mode_reset``
-steps gained their 36 pulses and were not repeated. None of the four
-mutants touches a reset, so the added pulses are not expected to change
-them.
+The table gives each of the nine survivors of the earlier runs. For the
+six that still survive, the ports were traced in every cycle of all
+twelve runs, with the mutant and without, on commit a248d77: ``m_axis``,
+``s_axis_tready``, the AXI4-Lite read data and handshakes and ``tdo`` were
+the same in every cycle. The register values that software reads come out
+on the AXI4-Lite read data, so no readable register showed a mutant either.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 16 30 54
 
    * - mutant
      - change
-     - why no port shows it
+     - outcome
    * - 6, the sequencer's decode of item 0, used only at the fit
      - The active flag of feedback position 1 in the start of pass 1 is
        inverted.
-     - Item 0 starts pass 1 and issues no transitions (DFSE schedule, Normal
-       operation), and neither does item 1. The feedback terms formed with
-       the flag are replaced at the end of item 1's slot by those of item 2,
-       the first symbol, before any branch metric uses them, so every LLR is
-       unchanged.
+     - Survives. Item 0 starts pass 1 and issues no transitions (DFSE
+       schedule, Normal operation), and neither does item 1. The feedback
+       terms formed with the flag are replaced at the end of item 1's slot by
+       those of item 2, the first symbol, before any branch metric uses them,
+       so every LLR is unchanged.
    * - 19, the read register of engine 3's sample buffer
      - Bit 6 of the register's hold path is inverted, so the bit flips at
        every edge of the buffer's clock that brings no read data.
-     - Every reader takes the register in the cycle after it is loaded. The
-       fit uses byte 0, which holds bit 6, first of the four bytes of each
-       beat, the DFSE loads the next symbol's sample in that cycle, and the
-       BIST collar compares in it. The flipped bit is never read.
+     - Survives. Every reader takes the register in the cycle after it is
+       loaded. The fit uses byte 0, which holds bit 6, first of the four
+       bytes of each beat, the DFSE loads the next symbol's sample in that
+       cycle, and the BIST collar compares in it. The flipped bit is never
+       read.
    * - 23, the capture gate of engine 3's feedback unit
      - The gate's test pin takes the inverse of ``scan_enable``.
-     - With ``scan_enable`` at 0 the gate stays open, so the held
+     - Survives. With ``scan_enable`` at 0 the gate stays open, so the held
        first-antenna term is loaded in every cycle and not only in capture
        cycles. That term is read only by the load in the next cycle, and a
        capture always comes just before a load, so it holds the same value
@@ -339,21 +326,63 @@ them.
        chains (``scan_out`` is tied to 0), and the ports have no specified
        function.
    * - 30, the collector's write port (``u_collector.priority_engine``)
-     - Bit 0 of the engine that comes first at the write port is stuck at 0,
-       so a turn starts only at engine 0 or engine 2.
-     - The order matters only in a cycle in which two engines hold words for
-       the reorder buffer. Each region is first in first out and only the
-       head engine's region is read, so the words on ``m_axis`` and their
-       order are the same. Such cycles are rare, 15 at most in a run
-       (``backpressure +seed=2``). The specification bounds the latency but
-       gives no cycle timing, so no port check can tell the two orders
-       apart.
+     - Bit 0 of the engine that comes first at the write port is stuck at
+       0, so a turn starts only at engine 0 or engine 2.
+     - Survives. The order matters only in a cycle in which two engines hold
+       words for the reorder buffer. Each region is first in, first out and
+       only the head engine's region is read, so the words on ``m_axis`` and
+       their order are the same. The interface specification states that
+       this order is free.
+   * - 95, the march collar of engine 2's LLR buffer
+     - The element register's next state is formed as in a march also while
+       the collar is not marching.
+     - Survives. Outside a march the element advances only at the last
+       address of an element other than the last. After reset the collar
+       stands at element 0 and address 0, and after a march at the last
+       element, so it never advances there. The start of a march loads
+       element 0, and between marches the element drives nothing, because
+       the macro's test port is driven only while marching and the read
+       data is compared only two cycles after a read.
+   * - 97, the BIST controller's wait counter
+     - The counter is not cleared when the controller leaves the closing
+       state, so every march after the first starts 6 cycles late.
+     - Caught by ``bist``: a march started from an idle block must be seen
+       done after the first one's number of cycles, within two.
+   * - 98, engine 1's choice of half when both halves are queued
+     - Half 1 is started whenever both halves are queued.
+     - Caught by ``backpressure`` (both seeds). The burst that completed
+       first must be started first. Both halves are queued only while an
+       engine's read-out is held until its next burst but one has loaded. A
+       probe of the earlier runs found that state on engines 0, 2 and 3,
+       always with the earlier burst in half 0, and never on engine 1. The
+       run now holds ``m_axis_tready`` low a second time, from word 35 of
+       burst 5, where engine 1's second burst starts its read-out, and with
+       the mutant all 70 words of bursts 9 and 13 differ from the model.
+   * - 99, engine 1's latch of the settings at a start
+     - The settings are loaded in every cycle except the one that starts
+       the core, so the core takes the value of one cycle earlier.
+     - Survives. A write changes the settings a burst uses only when it
+       completes in that one cycle before the fit. The interface
+       specification lets such a write take effect from that burst or from
+       the next.
+   * - 110, engine 3's start pulse
+     - The start register loses its reset.
+     - Caught by ``regs_tap`` (``test_mode_reset``): with ``clk`` stopped,
+       the reset pulse 9 edges after the last beat of engine 3's burst comes
+       while the pulse is 1. The engine then starts a burst from the cleared
+       halves, and all 70 words of the next burst from engine 3 differ from
+       the model.
 
-The five survivors in control logic (95, 97, 98, 99 and 110) are details of
-the BIST collar and controller that no result shows, the scheduler's early
-latch of the settings (the specification allows any point up to the fit),
-its choice of half when both halves are queued, and its start pulse without
-a reset. They were not analysed further, because the control bar is met.
+The ``test_mode_reset`` steps also catch mutant 14, which takes the reset
+away from the merge's one-cycle triple pulse
+(``u_engine1.u_merge.triple_valid``). In
+functional use the engine's reset synchronizer holds the reset over at least
+two ``clk`` edges. The first of them clears the pulse while the packer
+behind it is still held in reset, so the mutant changes nothing there. It
+shows only after a reset with no ``clk`` edge inside it, and only test mode
+allows one, because there ``rst_n`` passes straight through. In ``regs_tap``
+the pulses at edges 4 to 8 after word 52 of engine 1 catch it, and those at
+edges 0 to 3 do not.
 
 Not tested
 ----------

@@ -929,13 +929,46 @@ module marlstone_tb;
     join
   endtask
 
+  // Hold m_axis_tready low from a word of the stream until the input stops,
+  // then release it at random with long stalls
+  task automatic stall_from_word(input int first, input int count, input longint unsigned from_word);
+    bit aborted;
+    longint unsigned base;
+    longint unsigned started;
+    longint unsigned quiet_since;
+    base = sink.taken_beats;
+    sink.ready_mode = READY_HIGH;
+    fork
+      source.send_list(id_range(first, count), GAP_NONE, aborted);
+      begin
+        while (sink.taken_beats < base + from_word) begin
+          @(posedge clk);
+        end
+        sink.ready_mode = READY_LOW;
+        started = cycle;
+        quiet_since = cycle;
+        while (cycle < quiet_since + 8000 && cycle < started + 40000) begin
+          @(posedge clk);
+          if (source.last_accept > quiet_since) begin
+            quiet_since = source.last_accept;
+          end
+        end
+        if (cycle < quiet_since + 8000) begin
+          fail("input still taking beats with m_axis stalled");
+        end
+        sink.ready_mode = READY_RANDOM;
+      end
+    join
+    wait_drained(60000);
+  endtask
+
   task automatic run_backpressure();
     int first;
     int count;
     bit aborted;
     longint unsigned quiet_since;
     logic [31:0] status;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 200000;
     first = add_case("static");
     void'(add_case("profiles"));
     count = bursts - first;
@@ -967,6 +1000,12 @@ module marlstone_tb;
     join
     wait_drained(60000);
 
+    // The stall above holds both halves of engines 0, 2 and 3 queued, with the
+    // earlier burst in half 0. A stall from word 35 of burst 5, where engine
+    // 1's second burst starts its read-out, does the same for engine 1.
+    note("m_axis_tready held low from word 35 of burst 5 until the input stops");
+    stall_from_word(first, count, longint'(5 * BURST_WORDS + 35));
+
     note("ENABLE cleared in the middle of a burst");
     fork
       source.send_list(id_range(first, 4), GAP_RANDOM, aborted);
@@ -984,7 +1023,7 @@ module marlstone_tb;
       end
     join
     wait_drained(30000);
-    expect_counts(count + 4, 0);
+    expect_counts(2 * count + 4, 0);
   endtask
 
   task automatic run_regs_tap();
