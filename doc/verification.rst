@@ -229,33 +229,32 @@ Results
 -------
 
 The runs below were measured by the sign-off tool's bench check on the RTL,
-built with Verilator 5.046 and run on three cores of a machine shared with
-place-and-route jobs. The total is 27.1 s of RTL simulation.
+built with Verilator 5.046 and run by continuous integration on a clean
+checkout of a0a78f5, on a machine shared with a place-and-route job. The
+total is 28.4 s of RTL simulation.
 
 ==========================  ======  =======  ============================
 run                         time    result   figure
 ==========================  ======  =======  ============================
-``workload``                1.0 s   pass     ``carriers`` 40.0
+``workload``                0.9 s   pass     ``carriers`` 40.0
 ``latency``                 0.1 s   pass     ``latency_cycles`` 5438
-``one_busy``                0.3 s   pass
-``malformed``               0.8 s   pass
-``bist``                    2.1 s   pass
-``cfgchange``               0.6 s   pass
-``resets +seed=1``          4.7 s   pass
-``resets +seed=2``          4.1 s   pass
-``backpressure +seed=1``    1.0 s   pass
-``backpressure +seed=2``    0.9 s   pass
-``regs_tap``                8.6 s   pass
+``one_busy``                0.2 s   pass
+``malformed``               0.7 s   pass
+``bist``                    1.9 s   pass
+``cfgchange``               0.5 s   pass
+``resets +seed=1``          4.2 s   pass
+``resets +seed=2``          3.6 s   pass
+``backpressure +seed=1``    2.7 s   pass
+``backpressure +seed=2``    1.4 s   pass
+``regs_tap``                9.4 s   pass
 ``channels``                2.8 s   pass
-total                       27.1 s
+total                       28.4 s
 ==========================  ======  =======  ============================
 
 The ``regs_tap`` time includes the ``test_mode_reset`` steps, which take
-about 427,000 of its 437,000 ``clk`` cycles, or 11,900 for each pulse with
-its eight bursts. With one pulse for each engine they took
-48,000 cycles. The other eleven runs took 18.5 s together, against 17.3 s
-in the measurement before the change, so nearly all of the increase comes
-from the added pulses.
+most of its cycles: 11,900 for each of the 36 pulses in the read-out with
+its eight bursts, and about 5,800 for each of the eleven pulses across a
+start.
 
 The ``carriers`` figure equals the offered rate of the ``workload`` case,
 because the block keeps up with it. It shows that 40 carriers are carried,
@@ -281,7 +280,8 @@ The sign-off tool's mutants check draws 30 mutants over all modules and 20
 more in control logic, against bars of 26 and 14. Before the tests below
 were added, the runs caught 26 of the 30 and 15 of the 20 (sign-off runs
 engine-11 and top-20, and a repeat at commit ed74e1f). With them they catch
-MUTANTS_ALL of the 30 and MUTANTS_CONTROL of the 20 (MUTANTS_RUN). You can
+26 of the 30 and 18 of the 20 (the mutants run of continuous integration on
+a clean checkout of a0a78f5). You can
 repeat the check with::
 
     signoff run signoff/marlstone.toml -j 4 --only lock,design,bench,mutants,coverage --out DIR
