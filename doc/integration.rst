@@ -148,6 +148,39 @@ Its arcs therefore hold no delay of a driver, and you time the ports with the
 cells that drive them in your chip. The top's model reads the engine's own
 model of the same corner.
 
+``write_timing_model`` leaves the constraints' derates out of every arc. Your
+timer derates a model's delay arcs as it does a cell's, but not its setup and
+hold values, so the engine's own 5% on its clock tree and input paths would be
+lost at its inputs. The engine's setup and hold values are therefore timed
+again with the derates in the model's own session
+(``flow/common/check_arcs.tcl``). That raises them by 109 to 167 ps at the
+slow corner, 69 to 104 ps at the typical one and 48 to 70 ps at the fast one
+(release 1.1). The values are scalars, timed with no slew at the input and
+clock pins.
+
+On top-21, hold across the engines' inputs read as follows (release 1.1).
+
+==========  ====================  ===================  ===========
+corner      nominal engine views  derated views        flat
+==========  ====================  ===================  ===========
+slow        +0.522 ns             +0.391 ns            +0.382 ns
+fast        +0.162 ns             +0.101 ns            +0.116 ns
+==========  ====================  ===================  ===========
+
+The first two columns were timed in a session of the top with each set of
+views, sign-off's parasitics and the functional constraints, and the flat
+column is ``make flat-timing``. With derated views, hold through the views
+reads 9 ps better than flat at the slow corner and 15 ps worse at the fast
+one, where the nominal views read 140 and 46 ps better. Keep 20 ps of hold
+margin at the engines' inputs when you time them through the views, because
+the values are scalars taken without input slew. The typical corner and
+setup across the edge were not compared.
+
+The top's own models still hold nominal setup and hold values. When you time
+the top through its model, add 5% of the top's clock latency at its inputs
+(about 125 ps at the slow corner and 60 ps at the fast one) to each setup and
+hold value, or time it flat from its netlist and SPEF.
+
 The top's model has no arcs for the ``s_axil_*`` ports. Their registers run on
 the divided AXI4-Lite clock, which starts inside the block, and a timing model
 relates its arcs only to clock ports. Time the AXI4-Lite interface with
