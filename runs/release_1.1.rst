@@ -11,7 +11,7 @@ timing views, which the top's flow reads, were corrected (below).
 Release run
 -----------
 
-The release build ran in a clean clone with an empty build folder on the
+The release build (run signoff-3) ran in a clean clone with an empty build folder on the
 15-core build machine. The engine's flow (``make engine-gds THREADS=8``)
 ran first from commit ed74e1f. The clone then moved to 96d6db4, which adds
 the derated views, the bench's new steps and documents and changes no input

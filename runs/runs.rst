@@ -102,7 +102,7 @@ top-21      top       derated engine views,      +0.125    0.00       +0.086    
                       failed only the record
                       (excepted endpoints
                       7,074 against 7,064)
-release-1.1 both      make signoff on a clean    +0.222,   0.00       +0.071,   0         0      733,223,      ``release_1.1.rst``
+signoff-3   both      make signoff on a clean    +0.222,   0.00       +0.071,   0         0      733,223,      ``release_1.1.rst``
                       checkout, then signoff     +0.125               +0.086                     301,633
                       run --release: both
                       levels SIGNOFF PASS
