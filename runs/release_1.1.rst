@@ -11,8 +11,8 @@ timing views, which the top's flow reads, were corrected (below).
 Release run
 -----------
 
-The release build (run signoff-3) ran in a clean clone with an empty build folder on the
-15-core build machine. The engine's flow (``make engine-gds THREADS=8``)
+The release build (run signoff-3) ran in a clean clone with an empty build
+folder on the 15-core build machine. The engine's flow (``make engine-gds THREADS=8``)
 ran first from commit ed74e1f. The clone then moved to 96d6db4, which adds
 the derated views, the bench's new steps and documents and changes no input
 of the engine's flow, and ``make signoff THREADS=8`` ran there. It found the
@@ -224,7 +224,7 @@ after the SPEF                       2.643 ns
 The last session reads exactly sign-off's +0.125 ns on the final database.
 
 The port budgets count from the register whose clock arrival lies nearest
-the mean (``at_mean_arrival``), and the sign-off helper picks that register
+the mean (``at_mean_arrival``), and the sign-off command's SDC procedures pick that register
 when the constraints are read. ``flow/common/eco.tcl`` reads them right
 after the database, before any parasitics, so it picks a register by the
 clock tree without wires, whose latency turns out 0.28 ns below the chosen
