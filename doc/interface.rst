@@ -235,7 +235,10 @@ instruction  code    data register
 The instruction register captures 0001. The BIST register captures
 ``{fail bits [9:0], fail, done, busy, refused, acknowledge, request}``, from
 bit 15 down to bit 0, and Update-DR sets the request from bit 0 of what was
-shifted in. A start from the TAP is a four-phase handshake. The TAP raises
+shifted in. Done reaches the BIST register on the third rising edge of
+``tck`` after it is set in the core, together with the fail bits of the march
+that set it, and the fail bits read 0 while done reads 0. A start that clears
+done before that edge can leave that done unseen by the TAP. A start from the TAP is a four-phase handshake. The TAP raises
 the request, the core starts a BIST on its rising edge and raises the
 acknowledge, the TAP lowers the request and the core lowers the
 acknowledge. The core starts a BIST only on a rising edge of the request that

@@ -253,10 +253,14 @@ Exit1.
 
 The BIST register captures the request, the acknowledge, refused, busy, done
 and the result. Busy, done, the acknowledge and the core's reset state each
-come through a synchronizer. The fail bits are copied into a ``tck`` register
-on the rising edge of the synchronized done, when they have been stable for
-at least two ``tck`` cycles, and read as 0 while done is 0. Refused is 1
-while the request is 1 and the synchronized core reset is active.
+come through a synchronizer. The controller keeps a copy of the fail bits
+(``fail_held``) that is written when the march ends, nine ``clk`` cycles
+before done rises, and that neither a start nor a core reset clears. The TAP
+copies it into ``result_held`` on the ``tck`` edge after the synchronized
+done rises, and the BIST register shows done only from that edge on, so done
+is never captured with the fail bits of an earlier march. The fail bits read
+as 0 while done reads 0. Refused is 1 while the request is 1 and the
+synchronized core reset is active.
 
 In the core the request passes through ``u_request_sync``, which has no reset,
 so it never shows a false 0 after a core reset. The core arms itself when it
@@ -297,8 +301,8 @@ Crossings
 ---------
 
 Paths between ``clk`` and ``axil_clk`` are synchronous. Every other crossing
-goes through a synchronizer wrapper, except the fail and result bits, which
-are held stable and qualified by one.
+goes through a synchronizer wrapper, except the fail bits, which are held
+stable and qualified by one.
 
 ===============================  =========  =========  ================  ======================================
 signal                           from       to         scheme            first stage
@@ -313,8 +317,8 @@ BIST request                     ``tck``    ``clk``    synchronizer      ``u_bis
 acknowledge, busy, done          ``clk``    ``tck``    synchronizer      ``u_tap.u_ack_sync``, ``u_busy_sync``,
                                                                          ``u_done_sync`` (``stage_q[0]``)
 core reset state                 ``clk``    ``tck``    synchronizer      ``u_tap.u_core_reset_sync.stage_q[0]``
-fail and result bits             ``clk``    ``tck``    qualified         ``u_tap.result_held``, loaded on the
-                                                                         rising edge of ``u_done_sync``
+fail bits (``fail_held``)        ``clk``    ``tck``    qualified         ``u_tap.result_held``, loaded on the
+                                                                         edge after ``u_done_sync`` rises
 ===============================  =========  =========  ================  ======================================
 
 Names for constraints

@@ -21,7 +21,8 @@ module bist_controller (
   output logic            busy,
   output logic            done,
   output logic            fail,
-  output logic [9:0]      result
+  output logic [9:0]      result,
+  output logic [9:0]      last_result
 );
 
   // Cycles given to the collars to take over or hand back their memories,
@@ -100,7 +101,6 @@ module bist_controller (
       done        <= 1'b0;
       fail        <= 1'b0;
       result      <= '0;
-      fail_held   <= '0;
     end else begin
       mbist_start <= 1'b0;
       case (state)
@@ -135,7 +135,6 @@ module bist_controller (
           end else if (all_done) begin
             state      <= RELEASING;
             mbist_run  <= 1'b0;
-            fail_held  <= fail_bits;
             wait_count <= '0;
           end
         end
@@ -154,5 +153,16 @@ module bist_controller (
       endcase
     end
   end
+
+  // The TAP copies these bits some tck cycles after done rises. They are
+  // left out of the core reset and are not cleared by a start, so they change
+  // only at the end of a march, nine cycles before done rises.
+  always_ff @(posedge clk) begin
+    if (state == MARCHING && wait_count == SETTLE_CYCLES && all_done) begin
+      fail_held <= fail_bits;
+    end
+  end
+
+  assign last_result = fail_held;
 
 endmodule

@@ -11,7 +11,6 @@ module jtag_tap (
   input  logic       bist_ack,
   input  logic       bist_busy,
   input  logic       bist_done,
-  input  logic       bist_fail,
   input  logic [9:0] bist_result,
   output logic       bist_request
 );
@@ -50,7 +49,8 @@ module jtag_tap (
   logic        done_sync;
   logic        core_ready;
   logic        done_seen;
-  logic [10:0] result_held;
+  logic        done_shown;
+  logic [9:0]  result_held;
   logic [15:0] bist_capture;
   logic        data_out;
 
@@ -114,8 +114,10 @@ module jtag_tap (
     .q     (core_ready)
   );
 
-  // The result bits are stable while done is high, so take them once,
-  // on the rising edge of the synchronized done.
+  // The core keeps the result bits of the last march through a start and a
+  // core reset, so they are stable when copied on the edge after the
+  // synchronized done rises. Done is shown only from that copy on, so that it
+  // never appears with the bits of an earlier march.
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
       done_seen   <= 1'b0;
@@ -123,12 +125,13 @@ module jtag_tap (
     end else begin
       done_seen <= done_sync;
       if (done_sync && !done_seen) begin
-        result_held <= {bist_result, bist_fail};
+        result_held <= bist_result;
       end
     end
   end
 
-  assign bist_capture = {done_sync ? result_held : 11'd0, done_sync, busy_sync,
+  assign done_shown   = done_sync && done_seen;
+  assign bist_capture = {done_shown ? {result_held, result_held != 10'd0} : 11'd0, done_shown, busy_sync,
                          bist_request && !core_ready, ack_sync, bist_request};
 
   // instruction register

@@ -97,6 +97,7 @@ module marlstone (
   logic            bist_done;
   logic            bist_fail;
   logic [9:0]      bist_result;
+  logic [9:0]      bist_last_result;
   logic            tap_request;
   logic            tap_ack;
 
@@ -552,7 +553,8 @@ module marlstone (
     .busy           (bist_busy),
     .done           (bist_done),
     .fail           (bist_fail),
-    .result         (bist_result)
+    .result         (bist_result),
+    .last_result    (bist_last_result)
   );
 
   jtag_tap u_tap (
@@ -565,8 +567,7 @@ module marlstone (
     .bist_ack     (tap_ack),
     .bist_busy    (bist_busy),
     .bist_done    (bist_done),
-    .bist_fail    (bist_fail),
-    .bist_result  (bist_result),
+    .bist_result  (bist_last_result),
     .bist_request (tap_request)
   );
 
