@@ -127,12 +127,10 @@ if {$mode eq "shift"} {
 }
 
 # scan_enable
+# The tester switches scan_enable at the same point of the clk cycle as the scan data.
 if {$mode eq "shift"} {
-  # scan_enable has no budget in scan, so its paths to the scan flops are bounded to one
-  # clk period as an asynchronous input.
-  set_max_delay $clock_period -ignore_clock_latency -from [get_ports scan_enable]
-  # An asynchronous input has no hold relation to clk.
-  set_false_path -hold -from [get_ports scan_enable]
+  set_input_delay {*}$outside -max $scan_half [get_ports scan_enable]
+  set_input_delay {*}$outside -min 0.0 [get_ports scan_enable]
 }
 
 # Resets
@@ -157,9 +155,9 @@ set_max_delay $clock_period -ignore_clock_latency -from [get_clocks tck] -to $re
 # Hold has no meaning between the asynchronous clocks.
 set_false_path -hold -from [get_clocks tck] -to $request_sync
 
-# BIST status and the core reset reach the TAP through its synchronizers, and the result
-# bits are taken once the synchronized done has risen, while they are held. All are
-# bounded to one clk period.
+# BIST status and the core reset reach the TAP through its synchronizers. The result bits
+# change only at the end of a march, nine clk cycles before done rises, and the TAP copies
+# them on the tck edge after the synchronized done rises. All are bounded to one clk period.
 set tap_captures [get_pins {u_tap/u_*_sync/stage_q[0]*/D u_tap/result_held*/D}]
 set_max_delay $clock_period -ignore_clock_latency -from [get_clocks clk] -to $tap_captures
 # Hold has no meaning between the asynchronous clocks.

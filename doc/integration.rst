@@ -42,9 +42,10 @@ group                         edge    budget
 ``axil_clk_out``
 ``tck``, ``tms``, ``tdi``,    north   50% of 50 ns against the ``tck`` pin
 ``tdo``, ``trst_n``
-``test_mode``,                south   scan data 50% of 40 ns in shift
-``scan_enable``,
-``scan_in``, ``scan_out``
+``test_mode``,                south   in shift, ``scan_enable``, ``scan_in`` and
+``scan_enable``,                      ``scan_out`` 50% of 40 ns of input and output
+``scan_in``, ``scan_out``             delay against ``clk``, minimum 0. ``test_mode``
+                                      is held static
 ============================  ======  ============================================
 
 Every port is timed with an ``sg13g2_buf_4`` driving it and 20 fF of load.

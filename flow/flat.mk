@@ -21,7 +21,7 @@ FLAT_SPEFS = $(foreach corner,$(subst $(FLAT_COMMA), ,$(FLAT_CORNERS)),\
 FLAT_RUN = $(FLAT_PYTHON) $(FLAT_ROOT)/scripts/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) \
   --engine-netlist $(FLAT_ENGINE_NETLIST) --jobs $(FLAT_JOBS) --threads $(FLAT_THREADS)
 
-# The failing tests run in func mode at one corner
+# The failing tests run at one corner, in func mode, or in shift for scan_enable
 FLAT_TEST_CORNER ?= slow_1p08V_125C
 FLAT_TEST_OUT ?= $(FLAT_OUT)-test
 
@@ -39,15 +39,17 @@ flat-timing:
 # Each broken input must fail the check for its own reason: a net 50 pF heavier fails setup on
 # its path, a dropped net leaves its driver unannotated, a missing SPEF stops the corner, a pin
 # that doesn't exist is a constraint warning, an engine input held otherwise than in the
-# engine's mode is reported, a virtual tck leaves the TAP unclocked, and an engine module under
-# another name stops the link.
-FLAT_BREAKS = inflated-net dropped-net missing-spef unmatched-constraint engine-case stopped-clock broken-netlist
+# engine's mode is reported, a virtual tck leaves the TAP unclocked, an engine module under
+# another name stops the link, and scan_enable cut from hold in shift leaves no hold path from it.
+FLAT_BREAKS = inflated-net dropped-net missing-spef unmatched-constraint engine-case stopped-clock broken-netlist \
+  scan-enable-untimed
 
 flat-timing-test:
 	@mkdir -p $(FLAT_TEST_OUT)
 	@for kind in $(FLAT_BREAKS); do \
 	  echo "flat: broken input $$kind"; \
-	  $(FLAT_RUN) $(FLAT_SPEFS) --modes func --corners $(FLAT_TEST_CORNER) --out $(FLAT_TEST_OUT)/$$kind \
+	  mode=func; [ $$kind != scan-enable-untimed ] || mode=shift; \
+	  $(FLAT_RUN) $(FLAT_SPEFS) --modes $$mode --corners $(FLAT_TEST_CORNER) --out $(FLAT_TEST_OUT)/$$kind \
 	    --broken $$kind > $(FLAT_TEST_OUT)/$$kind.log 2>&1; status=$$?; \
 	  grep -E "^(PASS|FAIL)" $(FLAT_TEST_OUT)/$$kind.log; \
 	  [ $$status -eq 0 ] || { echo "FAIL: flat-timing-test $$kind, see $(FLAT_TEST_OUT)/$$kind.log"; exit 1; }; \

@@ -18,7 +18,7 @@ SCRIPT = ROOT / "scripts" / "flat_timing.tcl"
 MODES = ["func", "shift", "bist"]
 CORNERS = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 BREAKS = ["inflated-net", "dropped-net", "missing-spef", "unmatched-constraint", "engine-case", "stopped-clock",
-          "broken-netlist"]
+          "broken-netlist", "scan-enable-untimed"]
 UNSLASHED = re.compile(r"(?<!\\)/")
 NO_PATHS = 1e29
 
@@ -207,6 +207,11 @@ def break_constraints(kind, source, target, mode):
             sdc.write("\nset_false_path -hold -to [get_pins u_engine0/u_no_such_block/D]\n")
         say("added a false path to a pin that doesn't exist to a copy of marlstone.sdc")
         return "u_engine0/u_no_such_block/D' not found"
+    if kind == "scan-enable-untimed":
+        with open(target / "marlstone.sdc", "a") as sdc:
+            sdc.write("\nset_false_path -hold -from [get_ports scan_enable]\n")
+        say("cut the hold check from scan_enable in a copy of marlstone.sdc")
+        return "no hold paths from scan_enable"
     if kind == "stopped-clock":
         sdc = target / "marlstone.sdc"
         text, count = re.subn(r"^(create_clock -name tck -period \S+) \[get_ports tck\]", r"\1", sdc.read_text(),
@@ -306,6 +311,15 @@ class Session:
                         reasons.append(f"no {side} paths {direction} across the engines' edges")
                     elif float(slack) < 0:
                         reasons.append(f"{side} slack {float(slack):.3f} ns {direction} across an engine's edge")
+            if self.mode == "shift":
+                for side in ("setup", "hold"):
+                    for key, where in ((f"scan_enable_{side}", "from scan_enable"),
+                                       (f"scan_enable_engine_{side}", "from scan_enable into the engines")):
+                        slack = self.one(key)[0]
+                        if slack == "none":
+                            reasons.append(f"no {side} paths {where}")
+                        elif float(slack) < 0:
+                            reasons.append(f"{side} slack {float(slack):.3f} ns {where}")
             if self.facts.get("reference_registers") != [["top"]]:
                 reasons.append("the port budgets' reference was not limited to the top's registers")
             if self.one("constraint_warnings"):

@@ -304,6 +304,20 @@ foreach side {min max} name {hold setup} {
 }
 fact edge_seconds [expr {([clock milliseconds] - $started) / 1000.0}]
 
+# Time scan_enable from its port in shift, to the top's flops and through each engine's pin
+if {$mode eq "shift"} {
+  step "scan_enable"
+  set scan_enable_pins [get_pins -quiet [lmap engine $engines { string cat $engine /scan_enable }]]
+  if {[llength $scan_enable_pins] != [llength $engines]} { error "not every engine has a scan_enable pin" }
+  foreach side {min max} name {hold setup} {
+    set ends [report_worst $out/scan_enable_$name.rpt $side 10 -from [get_ports scan_enable]]
+    fact scan_enable_$name [slack_of $ends]
+    set ends [find_timing_paths -path_delay $side -from [get_ports scan_enable] -through $scan_enable_pins \
+      -group_path_count 1 -sort_by_slack]
+    fact scan_enable_engine_$name [slack_of $ends]
+  }
+}
+
 # Check pulse widths at every clock pin
 sta::redirect_string_begin
 report_check_types -min_pulse_width -violators
