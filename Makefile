@@ -40,7 +40,8 @@ mutants:
 	signoff run signoff/marlstone.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/marlstone.mutants
 
 # Memory BIST on the RTL with a read bit stuck in one engine memory and in one top memory,
-# then on a fault-free design and with the wrong memory expected, both of which must fail
+# then on a fault-free design and with the wrong memory expected, both of which must fail, and
+# TAP reads of a failing march polled from the first tck cycle in which done can appear
 bist-fault:
 	$(PYTHON) scripts/bist_fault.py --threads $(THREADS) --out build/bist-fault
 

@@ -414,12 +414,32 @@ engine 2's LLR buffer (bit 7)          bit 7           pass
 reorder buffer (bit 1)                 bit 1           pass
 none                                   bit 7           fail
 reorder buffer (bit 1)                 bit 7           fail
+engine 2's LLR buffer (bit 7),         bit 7           pass
+``bist_tap_race``
 =====================================  ==============  ================
 
-The last two cases show the check failing on a wrong input. The script
-passes only when all four give the expected result, and CI runs it after
-the benches. On commit 689e4c7 each case ran in under 0.5 s, after a build
-of about three minutes on three threads.
+The third and fourth cases show the check failing on a wrong input. The
+script passes only when every case gives the expected result, and CI runs it after
+the benches.
+
+The fifth case, ``bist_tap_race``, reads the TAP's BIST register around the
+end of a march that fails on engine 2's LLR buffer. The stuck bit is applied
+only after a first march with good memories has passed, and the TAP is reset
+during each later march, so a stale copy of the fail bits would read 0. The
+run polls the BIST register as software does (16 shifts a poll) and fails on
+any capture that shows done without fail and the faulty memory's bit:
+
+* a TAP start after the passing march, then four TAP starts with the first
+  poll 0 to 3 ``tck`` cycles after the input reopens,
+* 16 register starts whose first poll begins 24 ``clk`` cycles before the
+  end of the march to 6 after it, 2 cycles apart, with the start moved 0 to
+  5 ``clk`` cycles against ``tck``,
+* 12 register starts, each followed by a second start 0 to 11 ``clk``
+  cycles after the input reopens, while the TAP polls.
+
+On the RTL of b4d53a8 the first four cases ran in 0.5 s each and the fifth
+in 10.3 s, after a build of about eleven minutes on five threads beside
+other runs.
 
 Gate-level simulations
 ----------------------

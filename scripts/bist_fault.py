@@ -23,12 +23,13 @@ SRAM_FILES = [
 ENGINE_MEMORY = 7
 TOP_MEMORY = 1
 
-# (name, memory forced, memory expected, must pass)
+# (name, bench test, memory forced, memory expected, must pass)
 CASES = [
-    ("engine 2's LLR buffer", ENGINE_MEMORY, ENGINE_MEMORY, True),
-    ("the reorder buffer", TOP_MEMORY, TOP_MEMORY, True),
-    ("no stuck bit, engine 2's LLR buffer expected", None, ENGINE_MEMORY, False),
-    ("reorder buffer stuck, engine 2's LLR buffer expected", TOP_MEMORY, ENGINE_MEMORY, False),
+    ("engine 2's LLR buffer", "bist_fault", ENGINE_MEMORY, ENGINE_MEMORY, True),
+    ("the reorder buffer", "bist_fault", TOP_MEMORY, TOP_MEMORY, True),
+    ("no stuck bit, engine 2's LLR buffer expected", "bist_fault", None, ENGINE_MEMORY, False),
+    ("reorder buffer stuck, engine 2's LLR buffer expected", "bist_fault", TOP_MEMORY, ENGINE_MEMORY, False),
+    ("TAP reads at the end of a march, engine 2's LLR buffer", "bist_tap_race", ENGINE_MEMORY, ENGINE_MEMORY, True),
 ]
 
 
@@ -56,8 +57,8 @@ def build(out, threads):
 
 
 # Run one case and return whether the bench passed
-def run(binary, out, index, forced, expected, period):
-    arguments = [str(binary), "+test=bist_fault", f"+fault_memory={expected}", f"+period_ns={period}"]
+def run(binary, out, index, test, forced, expected, period):
+    arguments = [str(binary), f"+test={test}", f"+fault_memory={expected}", f"+period_ns={period}"]
     if forced is not None:
         arguments.append(f"+force_memory={forced}")
     log_path = out / f"case{index}.log"
@@ -86,9 +87,9 @@ def main():
     binary = out / "obj" / "bench" if args.no_build else build(out, args.threads)
 
     status = 0
-    for index, (name, forced, expected, must_pass) in enumerate(CASES):
+    for index, (name, test, forced, expected, must_pass) in enumerate(CASES):
         start = time.time()
-        passed, log_path = run(binary, out, index, forced, expected, args.period)
+        passed, log_path = run(binary, out, index, test, forced, expected, args.period)
         if passed is None:
             verdict = "FAIL"
             detail = "the run ended without BENCH PASS or BENCH FAIL"

@@ -11,6 +11,8 @@ module marlstone_tb;
 
   longint unsigned seed = 1;
   longint unsigned watchdog_cycles = 200000;
+  // Tells tb/bist_fault_tb.sv to apply its stuck bit
+  bit              fault_wanted = 1'b0;
 
   logic        clk = 1'b0;
   bit          clk_stopped = 1'b0;
@@ -782,6 +784,7 @@ module marlstone_tb;
       return;
     end
     configure(SETTINGS_A);
+    fault_wanted = 1'b1;
 
     note($sformatf("BIST from the register, memory %0d expected to fail", memory));
     reg_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_BIST_START);
@@ -801,6 +804,154 @@ module marlstone_tb;
     end while (!captured[4] && cycle < issued + 100000);
     check_equal("BIST register after a march with a faulty memory", 32'(captured),
                 (32'(1) << (memory + 6)) | 32'h30);
+    expect_bist_fail(memory);
+  endtask
+
+  // TAP reads of the BIST register from the first cycle in which done can appear
+  // A capture that shows done must show the fail bits of that march. The TAP is
+  // reset during each march but the first, so a stale copy would read 0.
+  localparam int RACE_PHASES = 6;
+  localparam int RACE_OFFSETS = 4;
+  localparam int RACE_STEPS = 16;
+  localparam int RACE_LEAD = 24;
+  localparam int RACE_RESTARTS = 12;
+  localparam int RACE_SETTLE = 100;
+
+  function automatic void check_race_capture(input string where, input logic [15:0] captured,
+                                             input int memory);
+    logic [10:0] expected = {10'(1) << memory, 1'b1};
+    if (captured[4] && captured[15:5] != expected) begin
+      fail($sformatf("%s: BIST register 0x%04h shows done with fail bits 0x%03h, expected 0x%03h",
+                     where, captured, captured[15:6], expected[10:1]));
+    end
+  endfunction
+
+  // Poll until done, starting offset tck cycles after the input reopens
+  task automatic race_poll(input string where, input int offset, input int memory);
+    logic [15:0] captured;
+    longint unsigned issued = cycle;
+    repeat (offset) jtag.clock(1'b0, 1'b0);
+    do begin
+      tap_bist(1'b0, captured);
+      check_race_capture(where, captured, memory);
+    end while (!captured[4] && cycle < issued + 100000);
+    if (!captured[4]) begin
+      fail($sformatf("%s: the BIST register never showed done", where));
+    end
+  endtask
+
+  // Reset the TAP once a start has cleared done, so that a stale copy would read 0
+  task automatic clear_tap_copy();
+    wait_cycles(RACE_SETTLE);
+    tap_reset();
+    tap_select_bist();
+  endtask
+
+  // The march has ended when the input reopens, on the edge that sets done
+  task automatic wait_march_end();
+    longint unsigned limit = cycle + 100000;
+    while (s_axis_tready !== 1'b0 && cycle < limit) @(posedge clk);
+    while (s_axis_tready !== 1'b1 && cycle < limit) @(posedge clk);
+    if (cycle >= limit) begin
+      fail("the input did not close and reopen around a BIST");
+    end
+  endtask
+
+  task automatic run_bist_tap_race();
+    int memory;
+    bit acknowledged;
+    longint unsigned done_cycle;
+    longint unsigned started;
+    longint unsigned march;
+    logic [15:0] captured;
+    string where;
+    watchdog_cycles = 400000;
+    if (!$value$plusargs("fault_memory=%d", memory) || memory < 0 || memory > 9) begin
+      fail("+test=bist_tap_race needs +fault_memory from 0 to 9");
+      return;
+    end
+    configure(SETTINGS_A);
+
+    note("TAP BIST with good memories");
+    tap_select_bist();
+    tap_request(acknowledged);
+    if (!acknowledged) begin
+      fail("TAP BIST request not acknowledged");
+    end
+    tap_release();
+    wait_march_end();
+    wait_cycles(100);
+    tap_bist(1'b0, captured);
+    check_equal("BIST register after a passing march", 32'(captured), 32'h10);
+
+    note($sformatf("memory %0d stuck from here on", memory));
+    fault_wanted = 1'b1;
+
+    note("TAP BIST after the passing one, polled from the end of the march");
+    tap_request(acknowledged);
+    if (!acknowledged) begin
+      fail("TAP BIST request not acknowledged");
+    end
+    tap_release();
+    wait_march_end();
+    race_poll("TAP start after a pass", 0, memory);
+
+    note($sformatf("TAP starts, a TAP reset during the march, polled 0 to %0d tck cycles after the end",
+                   RACE_OFFSETS - 1));
+    for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+      tap_request(acknowledged);
+      if (!acknowledged) begin
+        fail("TAP BIST request not acknowledged");
+      end
+      tap_release();
+      clear_tap_copy();
+      wait_march_end();
+      race_poll($sformatf("TAP start, offset %0d", offset), offset, memory);
+    end
+
+    // Time a march from a register start to the input reopening
+    reg_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_BIST_START);
+    started = cycle;
+    clear_tap_copy();
+    wait_march_end();
+    march = cycle - started;
+    note($sformatf("a march ends %0d clk cycles after its register start", march));
+    race_poll("register start", 0, memory);
+
+    // Begin the poll before the end, so the first capture meets every tck edge around it
+    note($sformatf("register starts, polls begun %0d to %0d clk cycles from the end, 2 apart",
+                   -RACE_LEAD, 2 * (RACE_STEPS - 1) - RACE_LEAD));
+    for (int step = 0; step < RACE_STEPS; step++) begin
+      @(posedge tck);
+      wait_cycles(step % RACE_PHASES);
+      reg_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_BIST_START);
+      started = cycle;
+      clear_tap_copy();
+      wait_cycles(int'(started + march - cycle) - RACE_LEAD + 2 * step);
+      race_poll($sformatf("register start, poll begun %0d clk cycles from the end", 2 * step - RACE_LEAD),
+                0, memory);
+    end
+
+    // A start from the register that meets the TAP's copy of the result
+    note($sformatf("register start 0 to %0d clk cycles after the end of a march", RACE_RESTARTS - 1));
+    for (int delay = 0; delay < RACE_RESTARTS; delay++) begin
+      @(posedge tck);
+      wait_cycles(delay % RACE_PHASES);
+      reg_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_BIST_START);
+      clear_tap_copy();
+      wait_march_end();
+      where = $sformatf("register start %0d cycles after the end", delay);
+      fork
+        race_poll(where, 0, memory);
+        begin
+          wait_cycles(delay);
+          reg_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_BIST_START);
+        end
+      join
+      wait_bist_done(100000, done_cycle);
+      tap_bist(1'b0, captured);
+      check_race_capture(where, captured, memory);
+    end
     expect_bist_fail(memory);
   endtask
 
@@ -1452,6 +1603,7 @@ module marlstone_tb;
       "channels": run_channels();
       "test_mode_reset": run_test_mode_reset();
       "bist_fault": run_bist_fault();
+      "bist_tap_race": run_bist_tap_race();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
