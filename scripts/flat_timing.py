@@ -558,6 +558,9 @@ def details(sessions):
         references = ", ".join(f"{clock} from {pin}" for clock, pin in session.facts.get("reference", []))
         unconstrained = session.facts.get("check_setup_unconstrained_endpoints", [["-"]])[0][0]
         lines.append(f"- {session.name}: {references or 'clock edges'}, {unconstrained} unconstrained endpoints")
+    lines += ["", "Earliest tdo after the tck pin's rising edge, 20 fF load (ns)", ""]
+    for session in sessions:
+        lines.append(f"- {session.name}: {session.facts.get('tdo_earliest', [['-']])[0][0]}")
     rows = [[session.mode, session.corner, *row] for session in sessions for row in session.facts.get("latency", [])]
     if rows:
         lines += ["", "Clock latency at the registers (ns)", "",
