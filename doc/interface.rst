@@ -27,6 +27,8 @@ at least 8 ``clk`` cycles. Its release is synchronized to ``clk`` and to the
 divided clock, and the block accepts nothing until 4 ``clk`` cycles after
 ``rst_n`` rises. While ``rst_n`` is low and until that release, ``s_axis_tready``,
 ``m_axis_tvalid``, and every AXI4-Lite ready and valid output are 0.
+``s_axil_arready`` rises on the third rising edge of ``axil_clk_out`` after
+``rst_n`` rises, so a read is taken on the fourth edge at the earliest.
 
 ``axil_clk_out`` is cleared synchronously by a copy of ``rst_n`` that is
 synchronized to ``clk`` on both edges, so a core reset stops it low only after
@@ -34,9 +36,15 @@ a complete high phase. After the release it starts high on the same ``clk``
 edge every time, and every high and low phase lasts one ``clk`` period.
 
 ``trst_n`` resets the TAP alone. It must be low for at least one ``tck``
-period, or the TAP can be reset by five ``tck`` cycles with ``tms`` high. A
-TAP reset neither starts nor stops memory BIST, and a core reset does not
-change the TAP's state.
+period, or the TAP can be reset by five ``tck`` cycles with ``tms`` high,
+which resets the TAP state, the instruction and the BIST request as
+``trst_n`` does. A TAP reset neither starts nor stops memory BIST, and a core
+reset does not change the TAP's state. Note that a reset by ``tms`` from
+Shift-DR of the BIST register passes Update-DR, which sets the request from
+bit 0 of the shift register. After a partial shift that bit holds a captured
+bit such as done, so a BIST can start on the way to the reset and clear the
+last result. If you only read the register, shift all 16 bits with bit 0
+at 0.
 
 In test mode (``test_mode`` at 1) the reset synchronizers pass ``rst_n``
 straight through and the divider is bypassed, so the register file runs on
@@ -82,7 +90,8 @@ accepted bursts.
 
 The training sequence code of a burst is read from the ``TSC`` table entry
 of its carrier when its first beat is accepted. A table write that completes
-before that beat is used, and one that completes after it is not.
+before that beat is used, and one that completes after it is not. A write
+whose response is taken on the edge that accepts the first beat is used.
 
 LLR output
 ----------
@@ -128,7 +137,7 @@ port                 dir    width  description
 ``s_axil_bresp``     out    2      OKAY (0), or SLVERR (2) at an unmapped address
 ``s_axil_arvalid``   in     1
 ``s_axil_arready``   out    1
-``s_axil_araddr``    in     8
+``s_axil_araddr``    in     8      byte address, bits [1:0] ignored
 ``s_axil_rvalid``    out    1
 ``s_axil_rready``    in     1
 ``s_axil_rdata``     out    32
@@ -140,11 +149,11 @@ The AXI4-Lite ports are on the north edge and are timed against
 output delay. The master must be clocked from ``axil_clk_out``.
 
 The register file takes a write when ``s_axil_awvalid`` and ``s_axil_wvalid``
-are both 1, raising ``s_axil_awready`` and ``s_axil_wready`` together in that
-cycle, and answers on the B channel in the next cycle. It takes no new write
-while ``s_axil_bvalid`` is 1. A read is taken when ``s_axil_arvalid`` is 1 and
-``s_axil_rvalid`` is 0, and answered in the next cycle. Reads and writes are
-independent: when a read and a write of the same register are taken in the
+are both 1, raising ``s_axil_awready`` and ``s_axil_wready`` together one
+cycle after it sees both valids, and answers on the B channel in the next
+cycle. It takes no new write while ``s_axil_bvalid`` is 1. A read is taken
+when ``s_axil_arvalid`` is 1 and ``s_axil_rvalid`` is 0, and answered in the
+next cycle. Reads and writes are independent: when a read and a write of the same register are taken in the
 same cycle, the read returns the value before the write. ``s_axil_wstrb``
 selects the bytes written. Writes to unmapped addresses are ignored and reads
 of them return 0, both with SLVERR.
@@ -155,9 +164,14 @@ offset  name             access  reset  fields
 0x00    ``ID``           RO      ---    constant 0x4D455131
 0x04    ``CONTROL``      RW      0      [0] ``ENABLE``, [1] ``BIST_START`` (W1,
                                         reads 0)
-0x08    ``STATUS``       RO      ---    [0] input open, [1] BIST busy,
-                                        [2] BIST done, [3] BIST fail,
-                                        [4] idle (no burst held)
+0x08    ``STATUS``       RO      ---    [0] input open (``ENABLE`` is 1 and
+                                        no BIST is busy, whether or not the
+                                        staging buffer has room), [1] BIST
+                                        busy, [2] BIST done, [3] BIST fail,
+                                        [4] idle (no burst is being
+                                        received, held in the block or
+                                        waiting to leave on ``m_axis``,
+                                        which a BIST waits for in step 2)
 0x0C    ``SETTINGS``     RW      0x503  [3:0] ``LMS_STEP``, [11:8]
                                         ``LLR_SCALE``
 0x10    ``DROPPED``      RO      0      [15:0] bursts dropped, saturating
@@ -171,21 +185,24 @@ offset  name             access  reset  fields
 0x30    ``TSC4``         RW      0      carriers 32 to 39
 ======  ===============  ======  =====  =======================================
 
-A dropped burst counts in ``DROPPED`` and not in ``ACCEPTED``. The reset
+Bits that the table does not list read 0, and writes to them are ignored. A
+dropped burst counts in ``DROPPED`` and not in ``ACCEPTED``. The reset
 values of ``SETTINGS`` (an LMS step of 2^-3 and an LLR scale of 5) are the
 defaults derived in the equalizer arithmetic section.
 
 Carrier ``c``'s training sequence code is bits ``4*(c mod 8) + 2`` down to
-``4*(c mod 8)`` of ``TSC(c div 8)``. The other bits of the ``TSC`` registers
-read 0.
+``4*(c mod 8)`` of ``TSC(c div 8)``.
 
 ``ENABLE`` is 0 after reset, so no burst is accepted before software has
 loaded the ``TSC`` table and set it. Clearing it closes the input at the next
 burst boundary. ``SETTINGS`` may be written at any time: each burst uses the
 value that its engine latches at the burst's channel fit, so a change takes
 effect from a later burst and never within one. The start of the fit is not
-visible at the ports, so a write that completes within a few cycles of it
-may take effect from that burst or from the next one, and either is correct.
+visible at the ports. For a burst that arrives with the block empty, a write
+that completes up to 5 ``clk`` cycles after the burst's last beat is accepted
+applies to that burst, and one that completes 6 or more cycles after it does
+not. When ``m_axis_tready`` is not held at 1, engines can reach their fits
+out of burst order, so a change need not take effect in burst order.
 
 Memory BIST
 -----------
@@ -202,7 +219,11 @@ The march test runs on all ten SRAMs at 117 MHz. It is started by writing 1 to
 4. BIST done and BIST fail are set, ``BIST_RESULT`` holds a fail bit per
    memory, and the input reopens if ``ENABLE`` is 1.
 
-A start while a BIST is busy is ignored. ``BIST_RESULT`` bit 0 is the staging
+A start while a BIST is busy is ignored. A start from the register reaches
+the controller one ``clk`` cycle after its write completes, and one from the
+TAP once the request has passed the core's synchronizer. A start that reaches
+the controller within two ``clk`` cycles of the end of busy is either ignored
+or runs a full BIST of its own. ``BIST_RESULT`` bit 0 is the staging
 buffer, bit 1 the reorder buffer, bit ``2 + 2*e`` engine ``e``'s sample
 buffer and bit ``3 + 2*e`` engine ``e``'s LLR buffer. Done, fail and the
 result bits keep their value until the next start or a core reset.
@@ -275,7 +296,9 @@ engine ports are in the ``clk`` domain.
 port                   dir    width  edge  description
 =====================  =====  =====  ====  =====================================
 ``clk``                in     1      W
-``rst_n``              in     1      W     synchronized core reset
+``rst_n``              in     1      W     synchronized core reset, send no
+                                           beat before the third rising edge
+                                           of ``clk`` after it rises
 ``sample_valid``       in     1      W     a beat for this engine
 ``sample_data``        in     32     W     as ``s_axis_tdata``
 ``sample_last``        in     1      W     with the burst's 150th beat

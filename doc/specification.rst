@@ -91,9 +91,9 @@ training sequence code of each carrier comes from a register table.
 
 In the top, the input port registers feed the dispatcher. Well-formed bursts
 are numbered in arrival order, and burst ``n`` goes to engine ``n mod 4``.
-Every burst takes the same engine time, so the next engine in rotation is
-always the first to finish, and bursts also finish in arrival order. A burst
-is forwarded as it arrives (cut-through) when the staging buffer is empty and
+Every burst takes the same engine time, so while ``m_axis_tready`` is held at
+1 the next engine in rotation is always the first to finish, and bursts also
+finish in arrival order. A burst is forwarded as it arrives (cut-through) when the staging buffer is empty and
 its engine holds a free sample-buffer half, and otherwise waits in the
 staging buffer, which holds three bursts. One sample bus is broadcast to the
 four engines, with a register stage beside each engine in the west strip. A
@@ -162,9 +162,12 @@ lane cycles per symbol                      16 issue, 4 spare           20
 cycles per symbol of one pass               two passes interleaved      40
 fit and offsets                             6 x 96 + 8                  584
 four passes                                 236 slots x 20 + 15         4,735
-engine occupancy per burst                  core, load hand-over and    5,418
-                                            read-out (engine guide)
-aggregate cycles per burst, four engines    5,418 / 4                   1,355
+engine occupancy per burst, engine alone    core, load hand-over and    5,418
+                                            read-out (engine guide),
+                                            ``llr_ready`` held at 1
+engine occupancy per burst at the top       measured at ``m_axis``,     5,424
+                                            bursts back to back
+aggregate cycles per burst, four engines    5,424 / 4                   1,356
 cycles per burst for 40 carriers            67,500 / 40                 1,687.5
 latency, last sample to last LLR            occupancy less the load,    about 5,440
                                             plus the top's pipeline
@@ -172,7 +175,10 @@ latency, last sample to last LLR            occupancy less the load,    about 5,
 
 The budget is 6,500 cycles of engine occupancy and 7,000 cycles of latency.
 The figures above come from the DFSE schedule document and from the
-testbench's ``latency`` run, which measured 5,438 cycles.
+testbench. Its ``latency`` run measured 5,438 cycles. A probe added to a
+copy of its ``malformed`` run, with bursts back to back and ``m_axis_tready``
+at 1, found that a burst and the burst four later on the same engine leave
+``m_axis`` 5,424 cycles apart.
 
 A TDMA timeslot lasts 576.9 us, which is 67,500 cycles at 117 MHz, and 40
 carriers give one burst per timeslot each. With the plan's schedule of

@@ -33,7 +33,7 @@ unless a row names another run. Engine figures equal engine-11's.
 | flat timing across the hierarchy | as the levels | every mode and corner met: setup +0.125 ns slow; hold +0.178 ns slow, +0.086 ns fast; hold into the engines +0.382 ns slow, +0.116 ns fast (`make flat-timing`) |
 | carriers at four lanes | 40 | 40, the workload's offered rate, sustained (bench `workload`) |
 | latency, last sample to last LLR, an engine free | 7,000 cycles at most | 5,438 cycles (bench `latency`) |
-| engine occupancy per burst | 6,500 cycles at most | 5,418 cycles (DFSE schedule) |
+| engine occupancy per burst | 6,500 cycles at most | 5,424 cycles, the spacing on `m_axis` of a burst and the burst four later with bursts back to back and `m_axis_tready` at 1 (a probe added to a copy of bench `malformed`, seed 1, RTL of 3ff4e08; the bench does not print it); 5,418 for the engine alone with `llr_ready` at 1 (DFSE schedule) |
 | cycles per symbol per pass at four lanes | 24 at most | **missed**: 40 per pass, because two passes share the lanes in alternate 20-cycle slots; the next release redesigns the loop |
 | engine cells after synthesis | 16,000 planned | 32,903 (engine-11) |
 | top cells after synthesis, own logic | 13,000 planned | 9,473 (top-21) |
