@@ -279,16 +279,18 @@ density between neighbouring windows becomes a step in dielectric thickness.
 RTL freeze
 ----------
 
-The RTL under ``rtl/`` is frozen at the version that went through the first
+The RTL under ``rtl/`` was frozen at the version that went through the first
 full pass to GDS and sign-off (``runs/first_pass.rst``). That pass called for
-no RTL change. Any later change to the function is made as an ECO, with the
-RTL change as a patch in ``eco/`` that the build applies to a copy, and a
-sign-off configuration of its own with the same limits and a ``[frozen]``
-table, so that ``make`` still rebuilds the frozen design.
+no RTL change. A later change to the function is made in one of two ways. As
+an ECO, the RTL change is a patch in ``eco/`` that the build applies to a
+copy, with a sign-off configuration of its own with the same limits and a
+``[frozen]`` table, so that ``make`` still rebuilds the frozen design. As a
+new run, the change is made in ``rtl/`` and every level that it touches is
+laid out again from synthesis and signed off in full.
 
 A change for timing that keeps the values and the order at every port is
 made in ``rtl/`` itself, with the report that called for it. The table lists
-each such change since the freeze.
+each change since the freeze.
 
 =======================  ==========================================  ===========================
 change                   report that called for it                   check
@@ -298,6 +300,12 @@ register between the     slow corner on 96 endpoints, all entries    on the RTL,
 head engine's bypass     of the output queue, from ``head`` through  ``latency`` run stays within
 selection and the        about 25 cells of bypass selection and the  its budget (one cycle more
 output queue             queue's write decode                        on bypassed words)
+``bist_controller`` and  a TAP poll whose Capture-DR fell in the     ``make bist-fault``, case
+``jtag_tap``: the fail   first ``tck`` cycle of the synchronized     ``bist_tap_race``, then a
+bits for the TAP kept    done read done with the previous march's    new run of the top and its
+through a start and a    fail bits, and a register start just after  full sign-off
+core reset, done shown   done cleared them before the TAP's copy
+only with its own copy
 =======================  ==========================================  ===========================
 
 .. include:: equalizer.rst
