@@ -78,6 +78,10 @@ package bench_pkg;
   int errors = 0;
   string test_name = "";
 
+  // Memory whose read bit 13 the SRAM model holds at 1, numbered as in
+  // BIST_RESULT, or -1 for none (tb/sram_2p_512x32_model.sv)
+  int stuck_memory = -1;
+
   // case data
   logic [63:0] case_in [MAX_BEATS];
   logic [63:0] case_out [MAX_WORDS];

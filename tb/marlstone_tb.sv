@@ -755,6 +755,22 @@ module marlstone_tb;
     tap_bist(1'b0, captured);
     check_equal("BIST register after the march", 32'(captured), 32'h10);
 
+    // Hold a read bit of engine 2's sample buffer, so the march fails there alone
+    note("TAP BIST with bit 13 of engine 2's sample buffer stuck at 1");
+    stuck_memory = 6;
+    tap_request(acknowledged);
+    if (!acknowledged) begin
+      fail("TAP BIST request not acknowledged");
+    end
+    tap_release();
+    issued = cycle;
+    do begin
+      tap_bist(1'b0, captured);
+    end while (!captured[4] && cycle < issued + 100000);
+    check_equal("BIST register after a march with a faulty memory", 32'(captured), (32'(1) << 12) | 32'h30);
+    expect_bist_fail(6);
+    stuck_memory = -1;
+
     source.send(first + 15, GAP_NONE, aborted);
     wait_drained(12000);
   endtask
