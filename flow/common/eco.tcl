@@ -153,7 +153,9 @@ puts "ECO: repairs read parasitics by $::env(ECO_REPAIR_PARASITICS)"
 # A net that stops the repair a second time had a cell changed before the first stop, and its
 # broken route stays in this session (u_core/u_fit/u_rom/_2031_ in the engine, once the
 # capacitance was scaled as sign-off scales it): it is written to a list of nets held from the
-# start, and the session exits with code 3, on which the caller starts it again.
+# start, and the session exits with code 3, on which the caller starts it again. A held net's
+# cells are dont_touch, so a buffer in front of the loads of a net that feeds one of them cannot
+# be placed (RSZ-3006, u_collector/u_output_queue/_0321_ on the top): that net is held as well.
 set ::eco_held_file [file rootname $::env(ECO_OUTPUT)]_held_nets.txt
 proc ::eco_hold {name} {
   set net [get_nets $name]
@@ -178,6 +180,11 @@ proc ::eco_repair {command args} {
     set log [utl::teeStringEnd]
     if {!$failed} {
       return
+    }
+    if {[regexp {RSZ-3006\] Failed to insert buffer before loads for net (\S+)} $log -> name]} {
+      lappend ::eco_unreadable $name
+      puts "ECO: the resizer cannot buffer $name, whose loads include a held cell, so it is left as it is with its [::eco_hold $name] cells"
+      continue
     }
     if {![regexp {RSZ-0074\] .* net '([^']+)'} $log -> name]} {
       error $message
