@@ -971,11 +971,79 @@ module marlstone_tb;
     expect_bist_fail(memory);
   endtask
 
+  // last cycle after a burst's last beat in which a SETTINGS write still applies to it
+  localparam int SETTINGS_WINDOW = 5;
+
+  // Time a SETTINGS write from a rising edge of axil_clk_out to its B response
+  task automatic time_settings_write(input logic [31:0] settings, output longint unsigned write_cycles);
+    longint unsigned issued;
+    @(posedge axil_clk_out);
+    #(DRIVE_NS);
+    issued = cycle;
+    reg_write(REG_SETTINGS, settings);
+    write_cycles = cycle - issued;
+  endtask
+
+  // Send a burst to an empty block and complete a SETTINGS write a set number
+  // of cycles after its last beat is taken
+  // The write starts before that beat, so its cycle is predicted from the first
+  // beat with s_axis_tready at 1 throughout, and the prediction is checked after.
+  task automatic send_with_settings_write(input int id, input logic [31:0] settings, input int delay,
+                                          input longint unsigned write_cycles);
+    bit aborted;
+    longint unsigned base;
+    longint unsigned first_beat;
+    longint unsigned write_start;
+    longint unsigned completed;
+
+    // Shift the burst by one clk cycle when the B response would miss a rising edge of axil_clk_out
+    @(posedge axil_clk_out);
+    #(DRIVE_NS);
+    if ((BURST_BEATS + 1 + delay) % 2 != 0) begin
+      @(posedge clk);
+      #(DRIVE_NS);
+    end
+
+    base = source.accepted_beats;
+    fork
+      source.send(id, GAP_NONE, aborted);
+      begin
+        while (source.accepted_beats == base) begin
+          @(posedge clk);
+        end
+        first_beat = source.last_accept;
+        write_start = first_beat + longint'(BURST_BEATS - 1 + delay) - write_cycles;
+        while (cycle < write_start) begin
+          @(posedge axil_clk_out);
+          #(DRIVE_NS);
+        end
+        if (cycle != write_start) begin
+          fail($sformatf("SETTINGS write started in cycle %0d, wanted %0d", cycle, write_start));
+        end
+        reg_write(REG_SETTINGS, settings);
+        completed = cycle;
+      end
+    join
+
+    if (source.last_accept != first_beat + longint'(BURST_BEATS - 1)) begin
+      fail($sformatf("burst %0d took %0d cycles at s_axis with the block empty", id,
+                     source.last_accept - first_beat + 1));
+    end
+    note($sformatf("last beat taken in cycle %0d, SETTINGS 0x%08h written in cycle %0d", source.last_accept,
+                   settings, completed));
+    if (completed != source.last_accept + longint'(delay)) begin
+      fail($sformatf("SETTINGS write completed %0d cycles after the last beat, wanted %0d",
+                     longint'(completed) - longint'(source.last_accept), delay));
+    end
+  endtask
+
   task automatic run_cfgchange();
     int first;
+    int second;
     bit aborted;
     logic [31:0] data;
-    watchdog_cycles = 60000;
+    longint unsigned write_cycles;
+    watchdog_cycles = 90000;
     first = add_case("cfgchange");
     configure(SETTINGS_A);
 
@@ -996,6 +1064,31 @@ module marlstone_tb;
     join
     wait_drained(12000);
     expect_counts(4, 0);
+
+    // Check both sides of the SETTINGS window on engine 1, with bursts 5 and 9 sent to an empty block
+    second = add_case("cfgchange");
+    replace_output(second, "cfgchange_a.out.hex");
+
+    note("burst 4 to engine 0 with SETTINGS at B");
+    source.send(first + 3, GAP_NONE, aborted);
+    wait_drained(12000);
+
+    time_settings_write(SETTINGS_B, write_cycles);
+    note($sformatf("SETTINGS write takes %0d cycles from a rising edge of axil_clk_out", write_cycles));
+
+    note($sformatf("burst 5 to engine 1, A written %0d cycles after its last beat, B expected",
+                   SETTINGS_WINDOW + 1));
+    send_with_settings_write(first + 2, SETTINGS_A, SETTINGS_WINDOW + 1, write_cycles);
+    wait_drained(12000);
+
+    note("bursts 6 to 8 to engines 2, 3 and 0 with SETTINGS at A");
+    source.send_list(id_range(second, 3), GAP_NONE, aborted);
+    wait_drained(12000);
+
+    note($sformatf("burst 9 to engine 1, B written %0d cycles after its last beat, B expected", SETTINGS_WINDOW));
+    send_with_settings_write(first + 3, SETTINGS_B, SETTINGS_WINDOW, write_cycles);
+    wait_drained(12000);
+    expect_counts(10, 0);
   endtask
 
   task automatic run_resets();
