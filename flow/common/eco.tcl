@@ -156,6 +156,7 @@ puts "ECO: repairs read parasitics by $::env(ECO_REPAIR_PARASITICS)"
 # start, and the session exits with code 3, on which the caller starts it again. A held net's
 # cells are dont_touch, so a buffer in front of the loads of a net that feeds one of them cannot
 # be placed (RSZ-3006, u_collector/u_output_queue/_0321_ on the top): that net is held as well.
+# Round 2 of top-22 met more than ten such nets in the collector, so the limit is a hundred.
 set ::eco_held_file [file rootname $::env(ECO_OUTPUT)]_held_nets.txt
 proc ::eco_hold {name} {
   set net [get_nets $name]
@@ -174,7 +175,7 @@ if {[file exists $::eco_held_file]} {
 }
 set ::eco_unreadable {}
 proc ::eco_repair {command args} {
-  for {set attempt 1} {$attempt <= 10} {incr attempt} {
+  for {set attempt 1} {$attempt <= 100} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {$command {*}$args} message]
     set log [utl::teeStringEnd]
@@ -199,7 +200,7 @@ proc ::eco_repair {command args} {
     lappend ::eco_unreadable $name
     puts "ECO: the resizer cannot read the global route of $name, which is left as it is with its [::eco_hold $name] cells"
   }
-  utl::error FLW 23 "$command stopped on unreadable global routes ten times"
+  utl::error FLW 23 "$command stopped on unreadable global routes a hundred times"
 }
 source $::env(ECO_ROOT)/flow/common/buffer_chains.tcl
 # Slew and capacitance first where the level asks for it (ECO_REPAIR_DESIGN = 1), with the
