@@ -27,8 +27,10 @@ sdc = ["constraints/engine_shift.sdc"]
 name = "bist"
 sdc = ["constraints/engine_bist.sdc"]
 
+# The kit's core with a read bit that the bench can hold, so that a march can fail
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/sram_2p_512x32_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
