@@ -48,6 +48,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flip-flops are stitched into each chain after global placement"
 
+# scan_enable in shift, which the tester switches at the same point of the clk cycle as the
+# scan data
+[[timing.port]]
+name = "scan_enable"
+modes = ["shift"]
+input_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # Scan lockup latch where a chain changes clock
 [[allow]]
 what = "latch"
