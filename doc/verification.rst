@@ -277,17 +277,22 @@ Mutation testing
 ----------------
 
 The sign-off tool's mutants check draws 30 mutants over all modules and 20
-more in control logic, against bars of 26 and 14. Before the tests below
-were added, the runs caught 26 of the 30 and 15 of the 20 (sign-off runs
-engine-11 and top-20, and a repeat at commit ed74e1f). With them they catch
-26 of the 30 and 18 of the 20 (the mutants run of continuous integration on
-a clean checkout of a0a78f5). You can
-repeat the check with::
+more in control logic, against bars of 26 and 14. The runs catch 26 of the 30
+and 19 of the 20 (the mutants run of continuous integration on a clean
+checkout of f24345f). You can repeat the check with::
 
     signoff run signoff/marlstone.toml -j 4 --only lock,design,bench,mutants,coverage --out DIR
 
-The table gives each of the nine survivors of the earlier runs. For the
-six that still survive, the ports were traced in every cycle of all
+A march fails in one run only. The SRAM model of the two-port 512 x 32
+macros (``tb/sram_2p_512x32_model.sv``, named as the macro's model in
+``signoff/marlstone.toml``) is the kit's behavioural core with bit 13 of
+the read data held at 1 while ``bench_pkg::stuck_memory`` names its memory,
+which it finds from its instance path. The ``bist`` run sets it to engine 2's
+sample buffer for its last march, so that a failing result reaches
+``STATUS``, ``BIST_RESULT`` and the TAP's fail bits through the ports.
+
+The table gives each survivor of the earlier runs and what became of it. For
+the five that still survive, the ports were traced in every cycle of all
 twelve runs, with the mutant and without, on commit a248d77: ``m_axis``,
 ``s_axis_tready``, the AXI4-Lite read data and handshakes and ``tdo`` were
 the same in every cycle. The register values that software reads come out
@@ -316,7 +321,12 @@ on the AXI4-Lite read data, so no readable register showed a mutant either.
        bytes of each beat, the DFSE loads the next symbol's sample in that
        cycle, and the BIST collar compares in it. The flipped bit is never
        read.
-   * - 23, the capture gate of engine 3's feedback unit
+   * - 23, the TAP's fail bit
+     - Bit 6 of the TAP's copy of the fail bits is left out of the fail bit
+       that the BIST register shows.
+     - Caught by ``bist``: its last march fails on engine 2's sample buffer
+       (memory 6) alone, and the BIST register must show fail with it.
+   * - 24, the capture gate of engine 3's feedback unit
      - The gate's test pin takes the inverse of ``scan_enable``.
      - Survives. With ``scan_enable`` at 0 the gate stays open, so the held
        first-antenna term is loaded in every cycle and not only in capture
@@ -358,14 +368,14 @@ on the AXI4-Lite read data, so no readable register showed a mutant either.
        run now holds ``m_axis_tready`` low a second time, from word 35 of
        burst 5, where engine 1's second burst starts its read-out, and with
        the mutant all 70 words of bursts 9 and 13 differ from the model.
-   * - 99, engine 1's latch of the settings at a start
+   * - 100, engine 1's latch of the settings at a start
      - The settings are loaded in every cycle except the one that starts
        the core, so the core takes the value of one cycle earlier.
-     - Survives. A write changes the settings a burst uses only when it
-       completes in that one cycle before the fit. The interface
-       specification lets such a write take effect from that burst or from
-       the next.
-   * - 110, engine 3's start pulse
+     - Caught by ``cfgchange``: a SETTINGS write that completes 5 cycles
+       after the last beat of a burst to engine 1, with the block empty,
+       must apply to that burst, and with the mutant all 70 words of the
+       burst differ from the model. A write 6 cycles after must not apply.
+   * - 111, engine 3's start pulse
      - The start register loses its reset.
      - Caught by ``regs_tap`` (``test_mode_reset``): with ``clk`` stopped,
        the reset pulse 9 edges after the last beat of engine 3's burst comes
@@ -390,8 +400,10 @@ Not tested
 * ``DROPPED`` saturating at 65,535 and ``ACCEPTED`` wrapping, which need more
   bursts than a run can afford.
 * Scan shift, because ``scan_enable`` is held at 0. It is covered by the
-  gate-level simulations below. A BIST that finds a fault is run by
-  ``make bist-fault`` (below), outside the sign-off tool's bench, because
+  gate-level simulations below.
+* A BIST that finds a fault in a memory other than engine 2's sample buffer.
+  ``make bist-fault`` (below) runs two more, on the LLR buffer of engine 2
+  and the reorder buffer, outside the sign-off tool's bench, because there
   the fault is forced inside the design.
 * ``tck`` faster or slower than 50 ns, and ``clk`` periods other than the one
   given by ``+period_ns``.
