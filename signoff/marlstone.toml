@@ -126,10 +126,10 @@ reason = "the released core reset is synchronized again into tck, asserted async
 # BIST results, copied by the TAP after the synchronized done rises
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist_controller.fail_held"]
+from = ["u_bist_controller.last_result"]
 to = ["u_tap.result_held"]
 gated_by = ["u_tap.u_done_sync"]
-reason = "fail_held is written only when a march ends, nine clk cycles before done rises, and neither a start nor a core reset clears it; it keeps its value until the next march ends, thousands of clk cycles later, so it is stable through the two or three tck edges that done takes to pass the synchronizer before the TAP copies it"
+reason = "last_result (the register fail_held) is written only when a march ends, nine clk cycles before done rises, and neither a start nor a core reset clears it; it keeps its value until the next march ends, thousands of clk cycles later, so it is stable through the two or three tck edges that done takes to pass the synchronizer before the TAP copies it"
 
 [power]
 sources.VDD = [["TopMetal2", 440.80, 3871.92], ["TopMetal2", 1322.40, 3871.92], ["TopMetal2", 2204.00, 3871.92], ["TopMetal2", 661.20, 23.04], ["TopMetal2", 1983.60, 23.04]]
