@@ -311,6 +311,8 @@ class Session:
                         reasons.append(f"no {side} paths {direction} across the engines' edges")
                     elif float(slack) < 0:
                         reasons.append(f"{side} slack {float(slack):.3f} ns {direction} across an engine's edge")
+            if self.one("tdo_earliest")[0] == "none":
+                reasons.append("no hold path to tdo")
             if self.mode == "shift":
                 for side in ("setup", "hold"):
                     for key, where in ((f"scan_enable_{side}", "from scan_enable"),

@@ -282,8 +282,7 @@ report_worst $out/hold_paths.rpt min 10
 
 # Report the earliest tdo from the tck pin, which the next device's hold check needs
 set ends [report_worst $out/tdo_earliest.rpt min 1 -to [get_ports tdo]]
-if {![llength $ends]} { error "no hold path to tdo" }
-fact tdo_earliest [format %.4f [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]]
+fact tdo_earliest [expr {[llength $ends] ? [format %.4f [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]] : "none"}]
 
 # Report the paths across each engine's edge, both ways
 step "paths across the engines' edges"
