@@ -18,8 +18,9 @@ so the master must tolerate a stopped clock while ``rst_n`` is low.
 block launches ``tdo`` on the rising edge of ``tck``, one edge later than
 IEEE 1149.1 asks, so a device that follows in the chain samples it on the
 next rising edge as usual. Its hold check against that device needs the
-minimum delay from ``tck`` to ``tdo``, which is 0.471 ns at the fast corner
-from the ``tck`` pin, with the 20 fF port load (release run, top-15).
+minimum delay from ``tck`` to ``tdo``, which is 0.409 ns at the fast corner
+from the ``tck`` pin, with the 20 fF port load (flat timing of top-22 on its
+sign-off parasitics, 0.991 ns at the slow corner).
 
 Resets
 ------
@@ -159,23 +160,25 @@ slow corner, 69 to 104 ps at the typical one and 48 to 70 ps at the fast one
 (release 1.1). The values are scalars, timed with no slew at the input and
 clock pins.
 
-On top-21, hold across the engines' inputs read as follows (release 1.1).
+Hold across the engines' inputs read as follows.
 
-==========  ====================  ===================  ===========
-corner      nominal engine views  derated views        flat
-==========  ====================  ===================  ===========
-slow        +0.522 ns             +0.391 ns            +0.382 ns
-fast        +0.162 ns             +0.101 ns            +0.116 ns
-==========  ====================  ===================  ===========
+==============  ====================  ===================  ===========
+layout, corner  nominal engine views  derated views        flat
+==============  ====================  ===================  ===========
+top-21, slow    +0.522 ns             +0.391 ns            +0.382 ns
+top-21, fast    +0.162 ns             +0.101 ns            +0.116 ns
+top-22, slow    not timed             +0.453 ns            +0.486 ns
+top-22, fast    not timed             +0.068 ns            +0.086 ns
+==============  ====================  ===================  ===========
 
-The first two columns were timed in a session of the top with each set of
+The views' columns were timed in a session of the top with each set of
 views, sign-off's parasitics and the functional constraints, and the flat
 column is ``make flat-timing``. With derated views, hold through the views
-reads 9 ps better than flat at the slow corner and 15 ps worse at the fast
-one, where the nominal views read 140 and 46 ps better. Keep 20 ps of hold
-margin at the engines' inputs when you time them through the views, because
-the values are scalars taken without input slew. The typical corner and
-setup across the edge were not compared.
+read 9 ps better than flat at the slow corner of top-21 and up to 33 ps worse
+in the other three cases, where the nominal views read 140 and 46 ps better
+on top-21. Keep 20 ps of hold margin at the engines' inputs when you time
+them through the views, because the values are scalars taken without input
+slew. The typical corner and setup across the edge were not compared.
 
 The top's own models still hold nominal setup and hold values. When you time
 the top through its model, add 5% of the top's clock latency at its inputs

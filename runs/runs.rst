@@ -106,6 +106,17 @@ signoff-3   both      make signoff on a clean    +0.222,   0.00       +0.071,   
                       checkout, then signoff     +0.125               +0.086                     301,633
                       run --release: both
                       levels SIGNOFF PASS
+top-22      top       TAP BIST register mended,  +0.143    0.00       +0.068    0         0      302,240       ``fifth_pass.rst``
+                      scan_enable timed in
+                      shift; sign-off open on
+                      one antenna, one clock
+                      pin's slew and shift
+                      port skew; record not
+                      renewed
+signoff-4   both      clean clone: engine        +0.222,   0.00       +0.071,   0         0      733,223,      ``fifth_pass.rst``
+                      SIGNOFF PASS on main's     +0.143               +0.068                     302,240
+                      bench; top-22 not
+                      signed off
 ==========  ========  =========================  ========  =========  ========  ========  =====  ============  ===========================
 
 Modes ``bist`` read the same slack as ``func`` at both levels, and ``shift``

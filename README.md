@@ -20,6 +20,26 @@ Release 1.1 has the same RTL and the same engine layout (engine-11). Its top
 (top-21) was built again because the engine's timing views now carry the
 engine's own 5% derates in their setup and hold values.
 
+Main has moved on from release 1.1 and is **not signed off at the top**. It
+mends the TAP's BIST register, whose capture could show done with an earlier
+march's fail bits, and times `scan_enable` against `clk` in shift with its
+hold check. Its top, top-22, was laid out again on engine-11
+(`runs/fifth_pass.rst`). The engine reads SIGNOFF PASS on main's testbench (signoff-4 at f24345f).
+Top-22 misses one antenna rule, the slew limit at one clock pin and, in
+shift, the port skew limit at the clock divider's register. These are listed
+in `signoff/pending`. Its sign-off (run signoff-4 at d21c0d5) reads `SIGNOFF
+FAIL marlstone: 28 passed; failed: record; open: antenna, clocks`, the record
+being release 1.1's top-21 figures.
+
+| main, top-22 | measured (run) |
+|---|---|
+| flat timing | setup +0.143 ns slow; hold +0.239 ns slow, +0.083 ns fast; hold into the engines +0.486 ns slow, +0.086 ns fast (`make flat-timing` on top-22's sign-off parasitics) |
+| `scan_enable` in shift, flat | setup +9.850 ns slow; hold +3.168 ns slow, +1.321 ns fast; into the engines +3.973 ns and +1.685 ns |
+| earliest `tdo` after `tck` | 0.409 ns fast, 0.991 ns slow, with 20 fF |
+| top utilization | 62.93% (own limit 62.95%); decap worst tile 7.07%; spares 1.84% (own scripts) |
+| mutants at the top | 26 of 30 and 19 of 20 in control logic (CI at f24345f) |
+| top-22 sign-off | setup +0.143 ns slow, hold +0.068 ns fast, shift setup +13.134 ns; DRC, LVS, IR drop (0.786%), power (122.27 mW), mutants (26 of 30, 19 of 20) and 23 more checks pass (signoff-4) |
+
 ## Targets and results
 
 Figures come from the release build, `make signoff THREADS=8` on a clean
@@ -62,9 +82,12 @@ unless a row names another run. Engine figures equal engine-11's.
   -1.409, -1.214, -0.155 and +0.380 ns over its five rounds, as detailed
   routing detoured rerouted nets in the collector's crowded rows. Its clean
   finish is observed, not designed (`runs/release_1.1.rst`).
+* Top-22 is not signed off: one antenna, one clock pin's slew and the
+  divider register's port skew in shift, in `signoff/pending`
+  (`runs/fifth_pass.rst`).
 * The ECO reads the port budgets 0.28 ns optimistic, because it picks the
-  budgets' reference register before reading parasitics. The fix waits for
-  the next layout change (`runs/release_1.1.rst`).
+  budgets' reference register before reading parasitics. The fix was not
+  applied in top-22 (`runs/release_1.1.rst`).
 * The top's own timing views (`marlstone_*.lib`) still carry nominal setup
   and hold values. Only the engine's views are derated.
 * Six of the top's drawn mutants survive, each analysed in
@@ -86,9 +109,10 @@ The test command that continuous integration runs is
 which runs the model's self-test, the sign-off groups `lock`, `design`,
 `bench`, `mutants` and `coverage`, the engine's flow through placement with
 its floorplan and scan check, `signoff run --early` on both levels and
-`make bist-fault`, the memory BIST with a stuck read bit. It took 17 min
-32 s on a clean checkout of a0a78f5 with 15 cores and an empty `HOME`,
-beside the release build. Other targets are listed by `make help`.
+`make bist-fault`, the memory BIST with a stuck read bit and the TAP's reads
+at the end of a failing march. It took 28 min 16 s on a clean checkout of
+7139fbe with 15 cores and an empty `HOME`, beside the top's sign-off and the
+engine's flow. Other targets are listed by `make help`.
 
     make signoff
 
