@@ -90,7 +90,7 @@ unless a row names another run. Engine figures equal engine-11's.
   applied in top-22 (`runs/release_1.1.rst`).
 * The top's own timing views (`marlstone_*.lib`) still carry nominal setup
   and hold values. Only the engine's views are derated.
-* Six of the top's drawn mutants survive, each analysed in
+* Five of the top's drawn mutants survive on main (six in release 1.1), each analysed in
   `doc/verification.rst`.
 
 ## Using this repository
