@@ -36,7 +36,7 @@ TOP_PLACE_INPUTS = $(addprefix $(TOP_ROOT)/flow/marlstone/,scan_stitch.tcl relea
 TOP_CTS_INPUTS = $(TOP_ROOT)/flow/marlstone/post_cts.tcl $(TOP_ROOT)/flow/common/post_cts.tcl $(TOP_ROOT)/flow/common/clock_fanout.tcl $(TOP_ROOT)/flow/marlstone/pre_cts.tcl $(TOP_ROOT)/flow/marlstone/clock_trunk.tcl
 TOP_ROUTE_INPUTS = $(addprefix $(TOP_ROOT)/flow/common/,route_settings.tcl decap.tcl) $(TOP_ROOT)/flow/marlstone/route_settings.tcl
 TOP_ECO_INPUTS = $(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROOT)/flow/common/buffer_chains.tcl $(TOP_ROOT)/flow/common/spef_scale.tcl \
-  $(TOP_ROOT)/constraints/marlstone.sdc $(TOP_ROOT)/flow/marlstone.mk
+  $(TOP_ROOT)/constraints/marlstone.sdc $(TOP_ROOT)/flow/marlstone.mk $(TOP_ROOT)/flow/marlstone/clock_sinks.tcl
 TOP_FINAL_INPUTS = $(wildcard $(TOP_ENGINE_VIEWS)/final.gds)
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/marlstone/eco
 TOP_FILL_INPUTS = $(TOP_ROOT)/flow/common/fill.py
@@ -176,8 +176,9 @@ marlstone_eco = ECO_PHASE=$(1) ECO_INPUT=$(2) ECO_NAME=$(3) ECO_ROOT=$(TOP_ROOT)
 # The routing report of the flow's own detailed route, whose nets the first round routes again
 TOP_ROUTE_REPORT = $(TOP_BUILD)/reports/ihp-sg13g2/marlstone/base/5_route_drc.rpt
 
-# A repair session that exits with code 3 has held a net whose global route broke, and starts
-# again (flow/common/eco.tcl). The ECO runs two rounds, each on the extraction of the database before it: round 1 on the
+# Clock sinks that the tree builder left far from their leaf get a leaf of their own first
+# (flow/marlstone/clock_sinks.tcl). A repair session that exits with code 3 has held a net whose
+# global route broke, and starts again (flow/common/eco.tcl). The ECO runs two rounds, each on the extraction of the database before it: round 1 on the
 # flow's routed database, round 2 on round 1's, so that the nets that round 1 rerouted are
 # repaired with their extracted loads. On top-16 a single round left -0.011 ns and 29 slew and
 # capacitance misses that only the extraction of its own result showed.
@@ -200,10 +201,15 @@ ifeq ($(TOP_ECO),1)
 	@test -f $(TOP_ENGINE_VIEWS)/final.gds || { echo "marlstone: no engine GDS in $(TOP_ENGINE_VIEWS)"; exit 1; }
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_BUILD)/logs/ihp-sg13g2/marlstone/eco $(TOP_BUILD)/reports/ihp-sg13g2/marlstone/eco
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_BUILD)/reports/ihp-sg13g2/marlstone/eco
-	cd $(TOP_ROOT) && $(call marlstone_eco,extract,$(TOP_OUT)/finished.odb,before) > $(TOP_BUILD)/eco_before.log 2>&1 \
+	cd $(TOP_ROOT) && CLOCK_SINKS_INPUT=$(TOP_OUT)/finished.odb CLOCK_SINKS_OUTPUT=$(TOP_ECO_RESULTS)/clock_sinks.odb ECO_ROOT=$(TOP_ROOT) \
+	  ECO_REPORTS=$(TOP_BUILD)/reports/ihp-sg13g2/marlstone/eco MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	  openroad -no_init -threads $(TOP_CORES) -exit flow/marlstone/clock_sinks.tcl > $(TOP_BUILD)/eco_clock_sinks.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/eco_clock_sinks.log; exit 1; }
+	@grep "^clock_sinks:" $(TOP_BUILD)/eco_clock_sinks.log
+	cd $(TOP_ROOT) && $(call marlstone_eco,extract,$(TOP_ECO_RESULTS)/clock_sinks.odb,before) > $(TOP_BUILD)/eco_before.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_before.log; exit 1; }
 	cd $(TOP_ROOT) && rm -f $(TOP_BUILD)/eco.log && for session in 1 2 3 4 5 6; do \
-	  $(call marlstone_eco,repair,$(TOP_OUT)/finished.odb,before,$(TOP_ECO_RESULTS)/round1.odb,$(TOP_ROUTE_REPORT)) >> $(TOP_BUILD)/eco.log 2>&1; status=$$?; \
+	  $(call marlstone_eco,repair,$(TOP_ECO_RESULTS)/clock_sinks.odb,before,$(TOP_ECO_RESULTS)/round1.odb,$(TOP_ROUTE_REPORT)) >> $(TOP_BUILD)/eco.log 2>&1; status=$$?; \
 	  [ $$status -eq 3 ] || break; done; \
 	  [ $$status -eq 0 ] || { tail -20 $(TOP_BUILD)/eco.log; exit 1; }
 	cd $(TOP_ROOT) && $(call marlstone_eco,antenna,$(TOP_ECO_RESULTS)/round1.odb,round1,$(TOP_ECO_RESULTS)/round1.odb) > $(TOP_BUILD)/eco_antenna.log 2>&1 \

@@ -57,6 +57,11 @@ input_pct = [0, 50]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# The clock divider's flip-flop, which the clock trunk clocks from its root
+[[timing.offset]]
+name = ["u_clock_divider/divided_clk*"]
+reason = "the divider's flip-flop hangs on the clock trunk's root, ahead of the strips' trees, so that axil_clk, which it starts, reaches the AXI4-Lite registers about as early as clk reaches the north band's; it is a port register only in shift, through scan_enable at its scan-enable pin, and that path's setup and hold are timed with its own early clock"
+
 # Scan lockup latch where a chain changes clock
 [[allow]]
 what = "latch"

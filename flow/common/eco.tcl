@@ -75,12 +75,20 @@ proc ::eco_violators {} {
 # routing allows the last few overflows runs this in a session of its own (ECO_ANTENNA_SESSION
 # = 1, phase "antenna"): in the session that routed them, the router's incremental pass inside
 # repair_antennas marked the guides congested and the detailed router then refused them
-# (DRT-0352, seen on a trial ECO of top-10).
+# (DRT-0352, seen on a trial ECO of top-10). The detailed route after a repair can leave a
+# net over the ratio again, so repair and route alternate until the checker passes, three
+# times at most: on top-22 one pass left sample_data[21] at 240 against 200, and a second
+# pass on that database cleared it.
 proc ::eco_antennas_and_fill {} {
-  if {[repair_antennas]} {
+  set routes 0
+  while {$routes < 3 && [repair_antennas]} {
     detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORTS)/eco_drc.rpt
+    incr routes
+    if {![check_antennas]} {
+      break
+    }
   }
-  check_antennas
+  puts "ECO: [check_antennas] nets over an antenna ratio after $routes antenna repairs"
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
