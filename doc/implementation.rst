@@ -148,7 +148,10 @@ On the top, the ECO's detailed routing after the hold buffers ended with
 no violation on a trial of top-10, but an antenna repair in the same
 session stopped with DRT-0352. The antenna repair therefore runs in a
 session of its own on the ECO's routed database, followed by a second
-extraction.
+extraction. Repair and detailed routing alternate there, three times at
+most, until ``check_antennas`` passes, because the route after a repair can
+leave a net over the ratio again. On top-22 a single pass left
+``sample_data[21]`` at 240 against 200.
 
 The top's ECO is on (``TOP_ECO = 1`` in ``flow/marlstone.mk``). On top-12
 the detailed placement after its repair touched 2,552 nets, and their
@@ -199,6 +202,11 @@ root, so that ``axil_clk`` reaches its registers at about the time ``clk``
 reaches those of the band. A trunk buffer of its own, halfway from the root,
 drives its clock pin, which the 960 um root net alone had given a 176.7 ps
 slew at the typical corner against 150 ps (top-12).
+In shift, ``scan_enable`` reaches the divider's scan flip-flop, which makes
+it a port register 2.08 ns ahead of the others' mean arrival at the slow
+corner (top-22). The top's sign-off configuration lists it under
+``[[timing.offset]]``, and its setup and hold from ``scan_enable`` are timed
+with its own early clock.
 
 Each engine's ``clk`` pin carries the insertion delay of its Liberty view's
 clock-tree arcs, and the tree builder balances the west tap's registers
@@ -211,6 +219,16 @@ flip-flop on an upper net moves to the nearest buffer on that net with room,
 one level down. On top-13 the clock-pin slew at the typical corner had
 reached 225.2 ps on such a flip-flop, against 150 ps; on top-14 the worst was
 89.0 ps.
+
+The tree builder clusters each tap's sinks eight at a time, and a sink left
+over can join a cluster far away. On top-22 it hung
+``u_west_stage3/sample_abort``, at the south end of the west strip, on a leaf
+1.65 mm north, and its clock pin read 290 ps at the typical corner. Every
+other sink lay within 300 um of its leaf. Before the timing ECO,
+``flow/marlstone/clock_sinks.tcl`` therefore gives each sink over 400 um from
+its leaf a leaf buffer of its own, placed beside the nearest leaf of the same
+tree and driven from that leaf's input net, so that its clock arrives with
+its neighbours'. It stops with an error if that net already has eight loads.
 
 Note that the flow's hold repair, with both corners loaded, reads the
 divided clock with the slow corner's latency up to the divider. Hold on

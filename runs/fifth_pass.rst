@@ -256,6 +256,6 @@ views the top reads that hold +0.453 ns slow and +0.068 ns fast.
 Not run
 -------
 
-* A sign-off of top-22 with the engine's report in place, and so its DRC,
-  LVS, power and IR drop.
-* The views of top-22 and their comparison with flat timing.
+* The views of top-22 (``make views``). The derated engine views' hold
+  figures above come from a session of the top, not from ``make views``.
+* The cause of the ECO's start at -1.863 ns.

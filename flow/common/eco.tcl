@@ -228,6 +228,7 @@ if {[info exists ::env(ECO_BUFFER_OVERLOADED)] && $::env(ECO_BUFFER_OVERLOADED)}
   report_check_types -max_capacitance -max_slew -violators
   set violations [sta::redirect_string_end]
   set drivers [dict create]
+  set ::eco_reroute_held [dict create]
   foreach line [split $violations \n] {
     if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} {
       continue
@@ -240,7 +241,13 @@ if {[info exists ::env(ECO_BUFFER_OVERLOADED)] && $::env(ECO_BUFFER_OVERLOADED)}
     if {$net eq ""} {
       continue
     }
-    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    # Route a held net again instead, since its cells must stay and its excess load is wire
+    if {[$db_net isDoNotTouch]} {
+      dict set ::eco_reroute_held [get_full_name $net] $db_net
       continue
     }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
@@ -257,7 +264,8 @@ if {[info exists ::env(ECO_BUFFER_OVERLOADED)] && $::env(ECO_BUFFER_OVERLOADED)}
       -buffer_name eco_drive_$count -net_name eco_drive_net_$count
     incr count
   }
-  puts "ECO: [dict size $drivers] overloaded nets driven through a new buffer"
+  puts "ECO: [dict size $drivers] overloaded nets driven through a new buffer,\
+    [dict size $::eco_reroute_held] held ones routed again"
 }
 ::eco_repair repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
@@ -277,6 +285,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+if {[info exists ::eco_reroute_held]} {
+  set touched [dict merge $touched $::eco_reroute_held]
 }
 # Route again the signal nets of every violation that the level's detailed routing left, where
 # the level names its report (ECO_REROUTE_REPORT)
