@@ -183,6 +183,15 @@ TOP_ROUTE_REPORT = $(TOP_BUILD)/reports/ihp-sg13g2/marlstone/base/5_route_drc.rp
 # repaired with their extracted loads. On top-16 a single round left -0.011 ns and 29 slew and
 # capacitance misses that only the extraction of its own result showed.
 
+# The routing violations that a round leaves, which the next round routes again. Each repair
+# session's detailed routing writes TOP_ECO_DRC, and the antenna phase's writes it again when it
+# routes; it is taken out before each round, so that a round whose routing writes none leaves
+# an empty list.
+TOP_ECO_REPORTS = $(TOP_BUILD)/reports/ihp-sg13g2/marlstone/eco
+TOP_ECO_DRC = $(TOP_ECO_REPORTS)/eco_drc.rpt
+marlstone_eco_drc = { cat $(TOP_ECO_DRC) 2>/dev/null || true; } > $(TOP_ECO_REPORTS)/drc_$(1).rpt; \
+  echo "marlstone: $(1) left $$(grep -c "violation type" $(TOP_ECO_REPORTS)/drc_$(1).rpt) routing violations"
+
 # True when an ECO extraction's log reads no setup or hold miss and no slew or capacitance pin
 TOP_ECO_CLEAN = awk '/^ECO: [a-z0-9]+ setup/ { found = 1; clean = ($$4 >= 0 && $$7 >= 0 && $$9 == 0) } END { exit !(found && clean) }'
 
@@ -208,20 +217,22 @@ ifeq ($(TOP_ECO),1)
 	@grep "^clock_sinks:" $(TOP_BUILD)/eco_clock_sinks.log
 	cd $(TOP_ROOT) && $(call marlstone_eco,extract,$(TOP_ECO_RESULTS)/clock_sinks.odb,before) > $(TOP_BUILD)/eco_before.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_before.log; exit 1; }
-	cd $(TOP_ROOT) && rm -f $(TOP_BUILD)/eco.log && for session in 1 2 3 4 5 6; do \
+	cd $(TOP_ROOT) && rm -f $(TOP_BUILD)/eco.log $(TOP_ECO_DRC) && for session in 1 2 3 4 5 6; do \
 	  $(call marlstone_eco,repair,$(TOP_ECO_RESULTS)/clock_sinks.odb,before,$(TOP_ECO_RESULTS)/round1.odb,$(TOP_ROUTE_REPORT)) >> $(TOP_BUILD)/eco.log 2>&1; status=$$?; \
 	  [ $$status -eq 3 ] || break; done; \
 	  [ $$status -eq 0 ] || { tail -20 $(TOP_BUILD)/eco.log; exit 1; }
 	cd $(TOP_ROOT) && $(call marlstone_eco,antenna,$(TOP_ECO_RESULTS)/round1.odb,round1,$(TOP_ECO_RESULTS)/round1.odb) > $(TOP_BUILD)/eco_antenna.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_antenna.log; exit 1; }
+	$(call marlstone_eco_drc,round1)
 	cd $(TOP_ROOT) && $(call marlstone_eco,extract,$(TOP_ECO_RESULTS)/round1.odb,round1) > $(TOP_BUILD)/eco_round1.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_round1.log; exit 1; }
-	cd $(TOP_ROOT) && rm -f $(TOP_BUILD)/eco_round2.log && for session in 1 2 3 4 5 6; do \
-	  $(call marlstone_eco,repair,$(TOP_ECO_RESULTS)/round1.odb,round1,$(TOP_ECO_RESULTS)/6_1_fill.odb) >> $(TOP_BUILD)/eco_round2.log 2>&1; status=$$?; \
+	cd $(TOP_ROOT) && rm -f $(TOP_BUILD)/eco_round2.log $(TOP_ECO_DRC) && for session in 1 2 3 4 5 6; do \
+	  $(call marlstone_eco,repair,$(TOP_ECO_RESULTS)/round1.odb,round1,$(TOP_ECO_RESULTS)/6_1_fill.odb,$(TOP_ECO_REPORTS)/drc_round1.rpt) >> $(TOP_BUILD)/eco_round2.log 2>&1; status=$$?; \
 	  [ $$status -eq 3 ] || break; done; \
 	  [ $$status -eq 0 ] || { tail -20 $(TOP_BUILD)/eco_round2.log; exit 1; }
 	cd $(TOP_ROOT) && $(call marlstone_eco,antenna,$(TOP_ECO_RESULTS)/6_1_fill.odb,after,$(TOP_ECO_RESULTS)/6_1_fill.odb) > $(TOP_BUILD)/eco_antenna2.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_antenna2.log; exit 1; }
+	$(call marlstone_eco_drc,after)
 	cd $(TOP_ROOT) && $(call marlstone_eco,extract,$(TOP_ECO_RESULTS)/6_1_fill.odb,after) > $(TOP_BUILD)/eco_after.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco_after.log; exit 1; }
 	@# Rounds 3 to 5 only while the last extraction still shows a miss: a round-2 trial on top-16
@@ -229,13 +240,16 @@ ifeq ($(TOP_ECO),1)
 	@# top-18's round 3 left ten pins on one net that it had built
 	rm -f $(TOP_BUILD)/eco_round[345].log $(TOP_BUILD)/eco_antenna[345].log $(TOP_BUILD)/eco_after[345].log
 	cd $(TOP_ROOT) && last=after; for round in 3 4 5; do \
-	  if $(TOP_ECO_CLEAN) $(TOP_BUILD)/eco_$$last.log; then echo "marlstone: $$last left no miss, no round $$round"; break; fi; \
+	  if $(TOP_ECO_CLEAN) $(TOP_BUILD)/eco_$$last.log && ! grep -q "violation type" $(TOP_ECO_REPORTS)/drc_$$last.rpt; then \
+	    echo "marlstone: $$last left no miss, no round $$round"; break; fi; \
+	  rm -f $(TOP_ECO_DRC); \
 	  for session in 1 2 3 4 5 6; do \
-	    $(call marlstone_eco,repair,$(TOP_ECO_RESULTS)/6_1_fill.odb,$$last,$(TOP_ECO_RESULTS)/6_1_fill.odb) >> $(TOP_BUILD)/eco_round$$round.log 2>&1; status=$$?; \
+	    $(call marlstone_eco,repair,$(TOP_ECO_RESULTS)/6_1_fill.odb,$$last,$(TOP_ECO_RESULTS)/6_1_fill.odb,$(TOP_ECO_REPORTS)/drc_$$last.rpt) >> $(TOP_BUILD)/eco_round$$round.log 2>&1; status=$$?; \
 	    [ $$status -eq 3 ] || break; done; \
 	  [ $$status -eq 0 ] || { tail -20 $(TOP_BUILD)/eco_round$$round.log; exit 1; }; \
 	  $(call marlstone_eco,antenna,$(TOP_ECO_RESULTS)/6_1_fill.odb,after$$round,$(TOP_ECO_RESULTS)/6_1_fill.odb) > $(TOP_BUILD)/eco_antenna$$round.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/eco_antenna$$round.log; exit 1; }; \
+	  $(call marlstone_eco_drc,after$$round); \
 	  $(call marlstone_eco,extract,$(TOP_ECO_RESULTS)/6_1_fill.odb,after$$round) > $(TOP_BUILD)/eco_after$$round.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/eco_after$$round.log; exit 1; }; \
 	  last=after$$round; \

@@ -107,8 +107,42 @@ if {$::env(ECO_PHASE) eq "extract"} {
 }
 ::eco_report $::env(ECO_NAME)
 
-# Remember every instance's master and place
+# Nets of the violations that the last detailed routing left, where the caller names its report
+# (ECO_REROUTE_REPORT): the flow's own routing for round 1, the round before for later rounds.
+# Each must exist before the repairs, which may then remove some of them.
 set block [ord::get_db_block]
+set ::eco_reroute_names {}
+if {[info exists ::env(ECO_REROUTE_REPORT)] && $::env(ECO_REROUTE_REPORT) ne ""} {
+  set report [open $::env(ECO_REROUTE_REPORT)]
+  set violations 0
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    # Split on spaces alone, since a Tcl list would drop the escapes of bus bits
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      # Take the name as the report writes it, or else with its brackets escaped as the database does
+      set name [string range $source 4 end]
+      if {[$block findNet $name] eq "NULL"} {
+        set name [string map {[ \\[ ] \\]} $name]
+      }
+      if {[$block findNet $name] eq "NULL"} {
+        utl::error FLW 22 "net $name of $::env(ECO_REROUTE_REPORT) is not in the database"
+      }
+      lappend ::eco_reroute_names $name
+    }
+  }
+  close $report
+  puts "ECO: $violations routing violations left by detailed routing, their nets to be routed again"
+}
+
+# Remember every instance's master and place
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -165,10 +199,22 @@ puts "ECO: repairs read parasitics by $::env(ECO_REPAIR_PARASITICS)"
 # cells are dont_touch, so a buffer in front of the loads of a net that feeds one of them cannot
 # be placed (RSZ-3006, u_collector/u_output_queue/_0321_ on the top): that net is held as well.
 # Round 2 of top-22 met more than ten such nets in the collector, so the limit is a hundred.
+# A hold lasts for this session only. The database keeps dont_touch, and on top-23 a net held in
+# round 3 (u_collector/queue_head[14]) kept its sg13g2_a22oi_1 driver to the end of round 5,
+# with a 3.0 ns slew at its three pins against 2.51 ns.
 set ::eco_held_file [file rootname $::env(ECO_OUTPUT)]_held_nets.txt
+set ::eco_held_objects {}
 proc ::eco_hold {name} {
   set net [get_nets $name]
   set cells [get_cells -of_objects [get_pins -of_objects $net]]
+  if {![[sta::sta_to_db_net $net] isDoNotTouch]} {
+    lappend ::eco_held_objects $net
+  }
+  foreach cell $cells {
+    if {![[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+      lappend ::eco_held_objects $cell
+    }
+  }
   set_dont_touch $net
   set_dont_touch $cells
   return [llength $cells]
@@ -289,34 +335,12 @@ foreach inst [$block getInsts] {
 if {[info exists ::eco_reroute_held]} {
   set touched [dict merge $touched $::eco_reroute_held]
 }
-# Route again the signal nets of every violation that the level's detailed routing left, where
-# the level names its report (ECO_REROUTE_REPORT)
-if {[info exists ::env(ECO_REROUTE_REPORT)] && $::env(ECO_REROUTE_REPORT) ne ""} {
-  set report [open $::env(ECO_REROUTE_REPORT)]
-  set violations 0
-  while {[gets $report line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    foreach source $sources {
-      if {![string match net:* $source]} {
-        continue
-      }
-      set name [string map {\\ ""} [string range $source 4 end]]
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        utl::error FLW 22 "net $name of $::env(ECO_REROUTE_REPORT) is not in the database"
-      }
-      if {[$net getSigType] ni {POWER GROUND}} {
-        dict set touched $name $net
-      }
-    }
+# Route again the nets of the violations that the last detailed routing left, which still exist
+foreach name $::eco_reroute_names {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched $name $net
   }
-  close $report
-  puts "ECO: $violations routing violations left by detailed routing, their nets routed again"
 }
 puts "ECO: [dict size $touched] nets to route again"
 dict for {name net} $touched {
@@ -329,6 +353,12 @@ dict for {name net} $touched {
 global_route -end_incremental -allow_congestion
 global_connect
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORTS)/eco_drc.rpt
+
+# Release this session's holds
+foreach object $::eco_held_objects {
+  unset_dont_touch $object
+}
+puts "ECO: [llength $::eco_held_objects] nets and cells held in this session released"
 if {[info exists ::env(ECO_ANTENNA_SESSION)] && $::env(ECO_ANTENNA_SESSION)} {
   # Antennas and fill follow in the phase "antenna"
   write_db $::env(ECO_OUTPUT)
