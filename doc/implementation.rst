@@ -114,16 +114,21 @@ top-16 the ECO read +0.600 ns where sign-off read -0.011 ns
 back into the timer. A net whose incremental global route the resizer cannot
 read (RSZ-0074) is held with its cells; if it stops the repair a second
 time, the session writes it to a list of nets held from the start and exits
-with code 3, and the makefile starts the session again. It then routes again every
-net on a changed or moved cell, puts back the fill cells, and hands the
-database to the flow's own final steps under the variant ``eco``.
+with code 3, and the makefile starts the session again. A hold lasts one
+session, which releases it before writing the database, because the
+database keeps dont-touch and a net held for good can never be sized again
+(top-23 kept three slew misses on such a net). The ECO then routes again
+every net on a changed or moved cell and every net of the routing
+violations that the routing before it left, puts back the fill cells, and
+hands the database to the flow's own final steps under the variant ``eco``.
 Extraction runs in sessions of its own, because it rewrites the router's
 patches, which the detailed router then cannot read. The ECO takes out only
 the fill cells before it places cells, so that the decap stays.
 
 On the engine the ECO aims 0.55 ns past zero for setup and 0.08 ns for hold.
 On the top it runs two rounds, the second on the extraction of the first's
-routed result; each first repairs slew and capacitance with 20% margins, then
+routed result, and up to three more while an extraction still shows a miss
+or the routing has left a violation; each first repairs slew and capacitance with 20% margins, then
 setup with 0.3 ns and hold with 0.08 ns, and leaves hold on ``axil_clk`` and
 ``axil_clk_out`` to sign-off: with both corners loaded, the session reads the
 divided clock with the slow corner's latency up to the divider at the fast

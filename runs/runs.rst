@@ -117,6 +117,15 @@ signoff-4   both      clean clone: engine        +0.222,   0.00       +0.071,   
                       SIGNOFF PASS on main's     +0.143               +0.068                     302,240
                       bench; top-22 not
                       signed off
+top-23      top       clock-sink leaf, antenna   +0.345    0.00       +0.061    0         4      303,326       ``sixth_pass.rst``
+                      repair until clean, five
+                      ECO rounds; sign-off
+                      failed on 3 slew pins,
+                      4 Metal5 shorts and LVS
+                      at engine 0's edge
+signoff-5   both      signoff-4 clone: engine    +0.222,   0.00       +0.071,   0         0,     733,223,      ``sixth_pass.rst``
+                      SIGNOFF PASS at 5f8014b;   +0.345               +0.061              4      303,326
+                      top-23 not signed off
 ==========  ========  =========================  ========  =========  ========  ========  =====  ============  ===========================
 
 Modes ``bist`` read the same slack as ``func`` at both levels, and ``shift``

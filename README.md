@@ -23,22 +23,28 @@ engine's own 5% derates in their setup and hold values.
 Main has moved on from release 1.1 and is **not signed off at the top**. It
 mends the TAP's BIST register, whose capture could show done with an earlier
 march's fail bits, and times `scan_enable` against `clk` in shift with its
-hold check. Its top, top-22, was laid out again on engine-11
-(`runs/fifth_pass.rst`). The engine reads SIGNOFF PASS on main's testbench (signoff-4 at f24345f).
-Top-22 misses one antenna rule, the slew limit at one clock pin and, in
-shift, the port skew limit at the clock divider's register. These are listed
-in `signoff/pending`. Its sign-off (run signoff-4 at d21c0d5) reads `SIGNOFF
-FAIL marlstone: 28 passed; failed: record; open: antenna, clocks`, the record
-being release 1.1's top-21 figures.
+hold check. The engine reads SIGNOFF PASS on main (signoff-5 at 5f8014b,
+engine-11's layout). The top was laid out again as top-23
+(`runs/sixth_pass.rst`). Its ECO now repeats the antenna repair until the
+checker passes, gives a clock sink that the tree builder left far from its
+leaf a leaf of its own, and the sign-off configuration lists the clock
+divider's flip-flop as clocked apart. Top-22's antenna, clock-pin slew and
+shift port-skew misses are gone. Top-23's ECO, however, left three slew pins
+on a net that it held, and four Metal5 shorts against engine 0, which also
+fail LVS at the engine's edge. These are listed in `signoff/pending`. The
+flow at main's head releases the ECO's holds after each session and routes
+again the nets of the violations that each round leaves. That flow has not
+yet been run on a full build, and `make` would rebuild the engine's and the
+top's ECO from it.
 
-| main, top-22 | measured (run) |
+| main, top-23 | measured (run) |
 |---|---|
-| flat timing | setup +0.143 ns slow; hold +0.239 ns slow, +0.083 ns fast; hold into the engines +0.486 ns slow, +0.086 ns fast (`make flat-timing` on top-22's sign-off parasitics) |
-| `scan_enable` in shift, flat | setup +9.850 ns slow; hold +3.168 ns slow, +1.321 ns fast; into the engines +3.973 ns and +1.685 ns |
-| earliest `tdo` after `tck` | 0.409 ns fast, 0.991 ns slow, with 20 fF |
-| top utilization | 62.93% (own limit 62.95%); decap worst tile 7.07%; spares 1.84% (own scripts) |
+| top-23 sign-off | setup and hold met in every mode and corner (slack 60 of 60 items), clocks 30 of 30, antenna, IR drop, power and 17 more checks pass; failed: electrical (3 slew pins), routing (4 shorts), LVS at engine 0's edge; DRC passes. Setup +0.345 ns slow, hold +0.061 ns fast, shift setup +13.196 ns, IR drop 0.786%, 122.27 mW, `clk` port skew 0.495 ns against 0.5 (signoff-5 at 0ec8502) |
+| top-22 flat timing | setup +0.143 ns slow; hold +0.239 ns slow, +0.083 ns fast; hold into the engines +0.486 ns slow, +0.086 ns fast (`make flat-timing` on top-22's sign-off parasitics, signoff-4) |
+| `scan_enable` in shift, flat, top-22 | setup +9.850 ns slow; hold +3.168 ns slow, +1.321 ns fast; into the engines +3.973 ns and +1.685 ns |
+| earliest `tdo` after `tck`, top-22 | 0.409 ns fast, 0.991 ns slow, with 20 fF |
+| top utilization, top-23 | 62.94% (own limit 62.95%); decap worst tile 7.07%; spares 1.83%; largest density step 12.69 points (Metal3); 8 chains shift and BIST passes on the netlist (own scripts, signoff-5) |
 | mutants at the top | 26 of 30 and 19 of 20 in control logic (CI at f24345f) |
-| top-22 sign-off | setup +0.143 ns slow, hold +0.068 ns fast, shift setup +13.134 ns; DRC, LVS, IR drop (0.786%), power (122.27 mW), mutants (26 of 30, 19 of 20) and 23 more checks pass (signoff-4) |
 
 ## Targets and results
 
@@ -79,15 +85,18 @@ unless a row names another run. Engine figures equal engine-11's.
   utilization 62.92% against the own limit of 62.95%, top Activ density
   35.27% against 35%.
 * The top's ECO does not improve steadily: top-21 went -0.429, -0.923,
-  -1.409, -1.214, -0.155 and +0.380 ns over its five rounds, as detailed
-  routing detoured rerouted nets in the collector's crowded rows. Its clean
-  finish is observed, not designed (`runs/release_1.1.rst`).
-* Top-22 is not signed off: one antenna, one clock pin's slew and the
-  divider register's port skew in shift, in `signoff/pending`
-  (`runs/fifth_pass.rst`).
+  -1.409, -1.214, -0.155 and +0.380 ns over its five rounds, and top-23
+  -1.864, -0.447, -2.225, +0.282, +0.318 and +0.318 ns, as detailed routing
+  detoured rerouted nets in the collector's crowded rows (48 nets routed at
+  over three times their pins' spread plus 300 um after top-23's round 2,
+  against 6 in the flow's own routing). Its clean finish is observed, not
+  designed (`runs/release_1.1.rst`, `runs/sixth_pass.rst`).
+* Top-23 is not signed off: three slew pins, four routing shorts and the
+  LVS faults that they make at engine 0's edge, in `signoff/pending`
+  (`runs/sixth_pass.rst`).
 * The ECO reads the port budgets 0.28 ns optimistic, because it picks the
   budgets' reference register before reading parasitics. The fix was not
-  applied in top-22 (`runs/release_1.1.rst`).
+  applied in top-22 or top-23 (`runs/release_1.1.rst`).
 * The top's own timing views (`marlstone_*.lib`) still carry nominal setup
   and hold values. Only the engine's views are derated.
 * Five of the top's drawn mutants survive on main (six in release 1.1), each analysed in
@@ -110,9 +119,9 @@ which runs the model's self-test, the sign-off groups `lock`, `design`,
 `bench`, `mutants` and `coverage`, the engine's flow through placement with
 its floorplan and scan check, `signoff run --early` on both levels and
 `make bist-fault`, the memory BIST with a stuck read bit and the TAP's reads
-at the end of a failing march. It took 28 min 16 s on a clean checkout of
-7139fbe with 15 cores and an empty `HOME`, beside the top's sign-off and the
-engine's flow. Other targets are listed by `make help`.
+at the end of a failing march. It took 24 min 29 s on a clean checkout of
+de28481 with 15 cores and an empty `HOME`, beside the top's sign-off and the
+own checks. Other targets are listed by `make help`.
 
     make signoff
 
