@@ -19,8 +19,8 @@ block launches ``tdo`` on the rising edge of ``tck``, one edge later than
 IEEE 1149.1 asks, so a device that follows in the chain samples it on the
 next rising edge as usual. Its hold check against that device needs the
 minimum delay from ``tck`` to ``tdo``, which is 0.409 ns at the fast corner
-from the ``tck`` pin, with the 20 fF port load (flat timing of top-22 on its
-sign-off parasitics, 0.991 ns at the slow corner).
+from the ``tck`` pin, with the 20 fF port load (flat timing of top-23 on its
+sign-off parasitics, 0.991 ns at the slow corner; top-22 read the same).
 
 Resets
 ------
@@ -169,13 +169,15 @@ top-21, slow    +0.522 ns             +0.391 ns            +0.382 ns
 top-21, fast    +0.162 ns             +0.101 ns            +0.116 ns
 top-22, slow    not timed             +0.453 ns            +0.486 ns
 top-22, fast    not timed             +0.068 ns            +0.086 ns
+top-23, slow    not timed             +0.418 ns            +0.440 ns
+top-23, fast    not timed             +0.061 ns            +0.083 ns
 ==============  ====================  ===================  ===========
 
 The views' columns were timed in a session of the top with each set of
 views, sign-off's parasitics and the functional constraints, and the flat
 column is ``make flat-timing``. With derated views, hold through the views
 read 9 ps better than flat at the slow corner of top-21 and up to 33 ps worse
-in the other three cases, where the nominal views read 140 and 46 ps better
+in the other cases, where the nominal views read 140 and 46 ps better
 on top-21. Keep 20 ps of hold margin at the engines' inputs when you time
 them through the views, because the values are scalars taken without input
 slew. The typical corner and setup across the edge were not compared.

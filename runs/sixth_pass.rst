@@ -131,17 +131,17 @@ Top-23 was built at c5e8496 on engine-11's views. The clock-sink step added
 the same leaf as the trial. The ECO ran all five rounds. Its first two
 rounds repeated the first build's figures exactly:
 
-========  ===========  =========  ==================  ====================
-ECO step  setup (ns)   hold (ns)  slew and capacitance routing violations
-                                  pins                left
-========  ===========  =========  ==================  ====================
+========  ===========  =========  ====================  ====================
+ECO step  setup (ns)   hold (ns)  slew and capacitance  routing violations
+                                  pins                  left
+========  ===========  =========  ====================  ====================
 before    -1.864       +0.016     9
-round 1   -0.447       +0.033     20                  0
-round 2   -2.225       +0.033     16                  18
-round 3   +0.282       +0.033     3                   14
-round 4   +0.318       +0.033     3                   2
-round 5   +0.318       +0.033     3                   4
-========  ===========  =========  ==================  ====================
+round 1   -0.447       +0.033     20                    0
+round 2   -2.225       +0.033     16                    18
+round 3   +0.282       +0.033     3                     14
+round 4   +0.318       +0.033     3                     2
+round 5   +0.318       +0.033     3                     4
+========  ===========  =========  ====================  ====================
 
 These are the ECO's own readings after each round's extraction, and the
 router's count after the round's last detailed route. The antenna phases
@@ -212,7 +212,28 @@ sign-off: metrics PASS (top utilization 62.94% against the own limit of
 PASS, gatesim PASS (8 chains of 2,737 to 2,741 flip-flops, no control output
 unknown 64 cycles after reset, BIST done 5,154 cycles after a register start
 and 5,159 after a TAP start), and ``metrics-test`` and ``density-test`` PASS.
-Flat timing of top-23 was still running when this record was written.
+Flat timing of top-23 with engine-11, on the top sign-off's netlist and
+parasitics (``make flat-timing``, six sessions side by side), passed every
+mode and corner:
+
+=====  ======  ==========  =========  ============  =============  ========================  ============
+mode   corner  setup (ns)  hold (ns)  edge hold in  edge hold out  scan_enable setup / hold  tdo earliest
+=====  ======  ==========  =========  ============  =============  ========================  ============
+func   slow    +0.222      +0.221     +0.440        +1.867                                   0.991 ns
+func   fast    +2.755      +0.081     +0.083        +0.651                                   0.409 ns
+shift  slow    +9.957      +0.221     +0.440        +1.867         +9.957 / +3.097
+shift  fast    +15.589     +0.081     +0.083        +0.651         +15.589 / +1.319
+bist   slow    +0.222      +0.221     +0.440        +1.867
+bist   fast    +2.755      +0.081     +0.083        +0.651
+=====  ======  ==========  =========  ============  =============  ========================  ============
+
+The worst setup path is now inside an engine (+0.222 ns, the engine's own
+figure). Through the derated engine views, in a session of the top with the
+sign-off's parasitics, hold into the engines read +0.418 ns slow and
++0.061 ns fast, 22 ps below flat at both corners. Hold from ``scan_enable`` through the engines' pins reads
++3.905 ns slow and +1.686 ns fast. ``fill-test-top``, ``pin-grid-test``,
+``gatesim-test``, ``flat-timing-test`` and ``make views`` were still running
+or waiting when this record was written.
 
 Flow at main's head
 -------------------
