@@ -39,12 +39,12 @@ top's ECO from it.
 
 | main, top-23 | measured (run) |
 |---|---|
-| top-23 sign-off | setup and hold met in every mode and corner (slack 60 of 60 items), clocks 30 of 30, antenna, IR drop, power and 17 more checks pass; failed: electrical (3 slew pins), routing (4 shorts), LVS at engine 0's edge; DRC passes. Setup +0.345 ns slow, hold +0.061 ns fast, shift setup +13.196 ns, IR drop 0.786%, 122.27 mW, `clk` port skew 0.495 ns against 0.5 (signoff-5 at 0ec8502) |
+| top-23 sign-off | 27 checks pass, among them slack (60 of 60 items, every mode and corner), clocks (30 of 30), antenna, DRC, IR drop and power; failed: electrical (3 slew pins), routing (4 shorts) and LVS at engine 0's edge. Setup +0.345 ns slow, hold +0.061 ns fast, shift setup +13.196 ns, IR drop 0.786%, 122.27 mW, `clk` port skew 0.495 ns against 0.5 (signoff-5 at 0ec8502) |
 | flat timing, top-23 | setup +0.222 ns slow (inside the engines); hold +0.221 ns slow, +0.081 ns fast; hold into the engines +0.440 ns slow, +0.083 ns fast (`make flat-timing` on top-23's sign-off parasitics, signoff-5) |
 | `scan_enable` in shift, flat, top-23 | setup +9.957 ns slow; hold +3.097 ns slow, +1.319 ns fast; into the engines +3.905 ns and +1.686 ns |
 | earliest `tdo` after `tck`, top-23 | 0.409 ns fast, 0.991 ns slow, with 20 fF, as on top-22 |
 | top utilization, top-23 | 62.94% (own limit 62.95%); decap worst tile 7.07%; spares 1.83%; largest density step 12.69 points (Metal3); 8 chains shift and BIST passes on the netlist (own scripts, signoff-5) |
-| mutants at the top | 26 of 30 and 19 of 20 in control logic (CI at f24345f) |
+| mutants at the top | 26 of 30 and 19 of 20 in control logic (CI at f24345f, and top-23's sign-off) |
 
 ## Targets and results
 
