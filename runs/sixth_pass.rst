@@ -211,7 +211,8 @@ sign-off: metrics PASS (top utilization 62.94% against the own limit of
 121.7 um away), density steps PASS (largest 12.69 points, Metal3), pin grid
 PASS, gatesim PASS (8 chains of 2,737 to 2,741 flip-flops, no control output
 unknown 64 cycles after reset, BIST done 5,154 cycles after a register start
-and 5,159 after a TAP start), and ``metrics-test`` and ``density-test`` PASS.
+and 5,159 after a TAP start), and ``metrics-test``, ``density-test``,
+``fill-test-top`` (37 min), ``pin-grid-test`` and ``gatesim-test`` PASS.
 Flat timing of top-23 with engine-11, on the top sign-off's netlist and
 parasitics (``make flat-timing``, six sessions side by side), passed every
 mode and corner:
@@ -231,9 +232,8 @@ The worst setup path is now inside an engine (+0.222 ns, the engine's own
 figure). Through the derated engine views, in a session of the top with the
 sign-off's parasitics, hold into the engines read +0.418 ns slow and
 +0.061 ns fast, 22 ps below flat at both corners. Hold from ``scan_enable`` through the engines' pins reads
-+3.905 ns slow and +1.686 ns fast. ``fill-test-top``, ``pin-grid-test``,
-``gatesim-test``, ``flat-timing-test`` and ``make views`` were still running
-or waiting when this record was written.
++3.905 ns slow and +1.686 ns fast. ``flat-timing-test`` and ``make views``
+on top-23 had not finished when this record was written.
 
 Flow at main's head
 -------------------
@@ -261,5 +261,6 @@ Not run
 * The engine's sign-off after c5e8496 and de28481. Its outputs at c5e8496
   were compared byte by byte instead; de28481 changes the dont-touch of the
   nets that the engine's ECO holds, so its database will differ.
-* Top-23's views (``make views``) and their comparison with flat timing.
+* Top-23's views (``make views``) and ``flat-timing-test`` on it, which had
+  not finished.
 * The ECO's reference-register fix for the port budgets.
