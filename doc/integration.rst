@@ -19,8 +19,9 @@ block launches ``tdo`` on the rising edge of ``tck``, one edge later than
 IEEE 1149.1 asks, so a device that follows in the chain samples it on the
 next rising edge as usual. Its hold check against that device needs the
 minimum delay from ``tck`` to ``tdo``, which is 0.409 ns at the fast corner
-from the ``tck`` pin, with the 20 fF port load (flat timing of top-23 on its
-sign-off parasitics, 0.991 ns at the slow corner; top-22 read the same).
+from the ``tck`` pin, with the 20 fF port load (flat timing of top-24 on its
+sign-off parasitics, 0.991 ns at the slow corner; top-22 and top-23 read the
+same).
 
 Resets
 ------
@@ -171,6 +172,8 @@ top-22, slow    not timed             +0.453 ns            +0.486 ns
 top-22, fast    not timed             +0.068 ns            +0.086 ns
 top-23, slow    not timed             +0.418 ns            +0.440 ns
 top-23, fast    not timed             +0.061 ns            +0.083 ns
+top-24, slow    not timed             +0.419 ns            +0.441 ns
+top-24, fast    not timed             +0.065 ns            +0.083 ns
 ==============  ====================  ===================  ===========
 
 The views' columns were timed in a session of the top with each set of

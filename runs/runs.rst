@@ -126,6 +126,15 @@ top-23      top       clock-sink leaf, antenna   +0.345    0.00       +0.061    
 signoff-5   both      signoff-4 clone: engine    +0.222,   0.00       +0.071,   0         0,     733,223,      ``sixth_pass.rst``
                       SIGNOFF PASS at 5f8014b;   +0.345               +0.061              4      303,326
                       top-23 not signed off
+top-24      top       ECO holds last one         +0.257    0.00       +0.065    0         4      303,614       ``seventh_pass.rst``
+                      session, violation nets
+                      routed again; sign-off
+                      open on 4 Metal5 shorts
+                      and LVS at engine 0's
+                      north-east corner
+signoff-6   both      clean clone of 25c9ae0:    +0.222,   0.00       +0.071,   0         0,     733,223,      ``seventh_pass.rst``
+                      engine SIGNOFF PASS;       +0.257               +0.065              4      303,614
+                      top-24 not signed off
 ==========  ========  =========================  ========  =========  ========  ========  =====  ============  ===========================
 
 Modes ``bist`` read the same slack as ``func`` at both levels, and ``shift``

@@ -23,28 +23,25 @@ engine's own 5% derates in their setup and hold values.
 Main has moved on from release 1.1 and is **not signed off at the top**. It
 mends the TAP's BIST register, whose capture could show done with an earlier
 march's fail bits, and times `scan_enable` against `clk` in shift with its
-hold check. The engine reads SIGNOFF PASS on main (signoff-5 at 5f8014b,
-engine-11's layout). The top was laid out again as top-23
-(`runs/sixth_pass.rst`). Its ECO now repeats the antenna repair until the
-checker passes, gives a clock sink that the tree builder left far from its
-leaf a leaf of its own, and the sign-off configuration lists the clock
-divider's flip-flop as clocked apart. Top-22's antenna, clock-pin slew and
-shift port-skew misses are gone. Top-23's ECO, however, left three slew pins
-on a net that it held, and four Metal5 shorts against engine 0, which also
-fail LVS at the engine's edge. These are listed in `signoff/pending`. The
-flow at main's head releases the ECO's holds after each session and routes
-again the nets of the violations that each round leaves. That flow has not
-yet been run on a full build, and `make` would rebuild the engine's and the
-top's ECO from it.
+hold check. The engine reads SIGNOFF PASS on main (signoff-6 at 25c9ae0,
+engine-11's layout). The top was laid out again as top-24
+(`runs/seventh_pass.rst`), the first top built with the ECO that releases
+its holds after each session and routes again the nets of the violations
+that each round leaves. Top-23's slew misses are gone, and timing, clocks,
+antennas, DRC and IR drop pass. Four Metal5 shorts against engine 0 remain,
+at the same north-east corner as top-23's, and fail LVS at the engine's
+edge. The shorted net's stored global-route guide enters engine 0, and the
+ECO routes the net again along that same guide in every round. These misses
+are listed in `signoff/pending`.
 
-| main, top-23 | measured (run) |
+| main, top-24 | measured (run) |
 |---|---|
-| top-23 sign-off | 27 checks pass, among them slack (60 of 60 items, every mode and corner), clocks (30 of 30), antenna, DRC, IR drop and power; failed: electrical (3 slew pins), routing (4 shorts) and LVS at engine 0's edge. Setup +0.345 ns slow, hold +0.061 ns fast, shift setup +13.196 ns, IR drop 0.786%, 122.27 mW, `clk` port skew 0.495 ns against 0.5 (signoff-5 at 0ec8502) |
-| flat timing, top-23 | setup +0.222 ns slow (inside the engines); hold +0.221 ns slow, +0.081 ns fast; hold into the engines +0.440 ns slow, +0.083 ns fast (`make flat-timing` on top-23's sign-off parasitics, signoff-5) |
-| `scan_enable` in shift, flat, top-23 | setup +9.957 ns slow; hold +3.097 ns slow, +1.319 ns fast; into the engines +3.905 ns and +1.686 ns |
-| earliest `tdo` after `tck`, top-23 | 0.409 ns fast, 0.991 ns slow, with 20 fF, as on top-22 |
-| top utilization, top-23 | 62.94% (own limit 62.95%); decap worst tile 7.07%; spares 1.83%; largest density step 12.69 points (Metal3); 8 chains shift and BIST passes on the netlist (own scripts, signoff-5) |
-| mutants at the top | 26 of 30 and 19 of 20 in control logic (CI at f24345f, and top-23's sign-off) |
+| top-24 sign-off | 27 checks pass, among them slack (60 of 60 items, every mode and corner), electrical limits, clocks (30 of 30), antenna, DRC, IR drop and power; open: routing (4 Metal5 shorts) and LVS at engine 0's edge. Setup +0.257 ns slow, hold +0.065 ns fast, shift setup +13.193 ns, IR drop 0.786%, 122.28 mW, `clk` port skew 0.487 ns against 0.5 (signoff-6 at 25c9ae0) |
+| flat timing, top-24 | setup +0.222 ns slow (inside the engines); hold +0.221 ns slow, +0.082 ns fast; hold into the engines +0.441 ns slow, +0.083 ns fast (`make flat-timing` on top-24's sign-off parasitics, signoff-6) |
+| `scan_enable` in shift, flat, top-24 | setup +9.953 ns slow; hold +3.117 ns slow, +1.328 ns fast; into the engines +3.909 ns and +1.686 ns |
+| earliest `tdo` after `tck`, top-24 | 0.409 ns fast, 0.991 ns slow, with 20 fF, as on top-22 and top-23 |
+| top utilization, top-24 | 62.94% (own limit 62.95%); decap worst tile 7.07%; spares 1.83%; largest density step 12.39 points (Metal3); 8 chains shift and BIST passes on the netlist (own scripts, signoff-6) |
+| mutants at the top | 26 of 30 and 19 of 20 in control logic (CI at f24345f, and top-24's sign-off) |
 
 ## Targets and results
 
@@ -83,20 +80,24 @@ unless a row names another run. Engine figures equal engine-11's.
   (design review case S2).
 * Thin margins on top-21: `clk` port skew 0.470 ns against 0.5 ns,
   utilization 62.92% against the own limit of 62.95%, top Activ density
-  35.27% against 35%.
+  35.27% against 35%. Top-24 reads 0.487 ns and 62.94%.
 * The top's ECO does not improve steadily: top-21 went -0.429, -0.923,
-  -1.409, -1.214, -0.155 and +0.380 ns over its five rounds, and top-23
-  -1.864, -0.447, -2.225, +0.282, +0.318 and +0.318 ns, as detailed routing
+  -1.409, -1.214, -0.155 and +0.380 ns over its five rounds, top-23
+  -1.864, -0.447, -2.225, +0.282, +0.318 and +0.318 ns, and top-24 -1.864,
+  -0.447, -2.225, -0.604, -0.259 and +0.318 ns, as detailed routing
   detoured rerouted nets in the collector's crowded rows (48 nets routed at
   over three times their pins' spread plus 300 um after top-23's round 2,
-  against 6 in the flow's own routing). Its clean finish is observed, not
-  designed (`runs/release_1.1.rst`, `runs/sixth_pass.rst`).
-* Top-23 is not signed off: three slew pins, four routing shorts and the
-  LVS faults that they make at engine 0's edge, in `signoff/pending`
-  (`runs/sixth_pass.rst`).
+  against 6 in the flow's own routing). Its clean timing finish is observed,
+  not designed (`runs/release_1.1.rst`, `runs/sixth_pass.rst`,
+  `runs/seventh_pass.rst`).
+* Top-24 is not signed off: four Metal5 shorts at engine 0's north-east
+  corner and the LVS faults that they make at the engine's edge, in
+  `signoff/pending`. Six nets there have global-route guides inside engine
+  0, and the ECO's incremental global route keeps a net's stored guide when
+  the net is routed again (`runs/seventh_pass.rst`).
 * The ECO reads the port budgets 0.28 ns optimistic, because it picks the
   budgets' reference register before reading parasitics. The fix was not
-  applied in top-22 or top-23 (`runs/release_1.1.rst`).
+  applied in top-22, top-23 or top-24 (`runs/release_1.1.rst`).
 * The top's own timing views (`marlstone_*.lib`) still carry nominal setup
   and hold values. Only the engine's views are derated.
 * Five of the top's drawn mutants survive on main (six in release 1.1), each analysed in
