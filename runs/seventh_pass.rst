@@ -192,7 +192,15 @@ bist   fast    +2.708      +0.082     +0.083        +0.656
 
 Hold from ``scan_enable`` through the engines' pins reads +3.909 ns slow and
 +1.686 ns fast. The earliest ``tdo`` is top-23's, 0.409 ns fast and 0.991 ns
-slow with 20 fF.
+slow with 20 fF. Through the derated engine views, in a session of the top
+with the sign-off's parasitics, hold into the engines read +0.419 ns slow and
++0.065 ns fast.
+
+``flat-timing-test`` PASS (17 min, each of the eight broken inputs failed
+for its own reason, ``scan-enable-untimed`` with ``no hold paths from
+scan_enable``), ``fill-test-top`` PASS (40 min) and ``make views`` PASS
+(15 views of each level, the pin order of 212 pins on four edges as the
+floorplan orders them).
 
 
 The layout picture ``runs/images/marlstone_routed.png`` is now top-24's,
