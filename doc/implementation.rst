@@ -121,11 +121,12 @@ database keeps dont-touch and a net held for good can never be sized again
 every net on a changed or moved cell and every net of the routing
 violations that the routing before it left, puts back the fill cells, and
 hands the database to the flow's own final steps under the variant ``eco``.
-Such a net keeps its stored global-route guide, because the incremental
-global route does not route it afresh. A violation whose guide enters an
-engine therefore comes back in every round: top-24 kept four Metal5 shorts
-at engine 0's north-east corner through rounds 3 to 5
-(``runs/seventh_pass.rst``).
+Such a net is routed again along its stored global-route guide, which the
+incremental global route gave back unchanged in every trial. The
+incremental global route allows overflow, and from round 1 on it lays a few
+guides inside engine 0, so a violation whose guide enters the engine comes
+back in every round: top-24 kept four Metal5 shorts at engine 0's north-east
+corner through rounds 3 to 5 (``runs/seventh_pass.rst``).
 Extraction runs in sessions of its own, because it rewrites the router's
 patches, which the detailed router then cannot read. The ECO takes out only
 the fill cells before it places cells, so that the decap stays.

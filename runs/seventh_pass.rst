@@ -206,12 +206,53 @@ floorplan orders them).
 The layout picture ``runs/images/marlstone_routed.png`` is now top-24's,
 drawn by ``make marlstone-gds-image`` from its merged GDS before fill.
 
+Trial: incremental global route without overflow
+------------------------------------------------
+
+Round 1 of top-24 was run again on its own, from the clock-sink step's
+database with the build's parameters, in a copy of ``flow/common/eco.tcl``
+whose incremental global route ran without ``-allow_congestion`` and with
+100 congestion rounds. A first pair of sessions stopped after the global
+route to count the guides:
+
+==========================================  ==========  =====================
+incremental global route                    result      nets with guides
+                                                        inside an engine
+==========================================  ==========  =====================
+``-allow_congestion``, as top-24 (25c9ae0)  routed      2, the two of
+                                                        top-24's round 1
+100 congestion rounds, no allowance         routed      0
+==========================================  ==========  =====================
+
+Without the allowance the router raised no congestion error, and it took
+the non-default rule off one clock net to make room::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_east_stage0\/data_clk
+
+A third session went on into detailed routing. Its count over every macro,
+the memories included, read one net, which was not looked at further. The
+detailed router read 153,678 guides against 161,492 in top-24's round 1, and
+converged far more slowly:
+
+=========  ====================  ===================
+iteration  top-24 round 1        without allowance
+=========  ====================  ===================
+1          5,045                 9,633
+2          623                   3,724
+3          588                   3,372
+=========  ====================  ===================
+
+The session was still routing when this record was written, so the change
+was not taken into the flow. Whether the guides that avoid the engines cost
+detailed routing that much, and whether the rounds after it would keep the
+engines clear, decides the next top's ECO.
+
 Not run
 -------
 
 * ``signoff run --record`` on top-24, since its sign-off has open items;
   ``runs/signoff.csv`` keeps release 1.1's figures.
-* A full global route of the top without ``-allow_congestion`` in the ECO,
-  or any other change that keeps the ECO's guides out of the engines.
+* A full top ECO with an incremental global route that keeps out of the
+  engines.
 * The ECO's reference-register fix for the port budgets.
 * The top's own derated timing views.

@@ -92,9 +92,12 @@ unless a row names another run. Engine figures equal engine-11's.
   `runs/seventh_pass.rst`).
 * Top-24 is not signed off: four Metal5 shorts at engine 0's north-east
   corner and the LVS faults that they make at the engine's edge, in
-  `signoff/pending`. Six nets there have global-route guides inside engine
-  0, and the ECO's incremental global route keeps a net's stored guide when
-  the net is routed again (`runs/seventh_pass.rst`).
+  `signoff/pending`. The ECO's incremental global route, which allows
+  overflow, laid guides inside engine 0 for two nets in round 1 and six by
+  round 4, and it keeps a net's stored guide when the net is routed again.
+  Without the allowance, a trial of round 1 left no guide inside an engine,
+  but its detailed routing converged far more slowly, so the flow is
+  unchanged (`runs/seventh_pass.rst`).
 * The ECO reads the port budgets 0.28 ns optimistic, because it picks the
   budgets' reference register before reading parasitics. The fix was not
   applied in top-22, top-23 or top-24 (`runs/release_1.1.rst`).
@@ -120,9 +123,9 @@ which runs the model's self-test, the sign-off groups `lock`, `design`,
 `bench`, `mutants` and `coverage`, the engine's flow through placement with
 its floorplan and scan check, `signoff run --early` on both levels and
 `make bist-fault`, the memory BIST with a stuck read bit and the TAP's reads
-at the end of a failing march. It took 24 min 29 s on a clean checkout of
-de28481 with 15 cores and an empty `HOME`, beside the top's sign-off and the
-own checks. Other targets are listed by `make help`.
+at the end of a failing march. It took 27 min 20 s on a clean checkout of
+9efcb10 with 15 cores and an empty `HOME`, beside the own checks and a
+scratch ECO session. Other targets are listed by `make help`.
 
     make signoff
 
