@@ -240,6 +240,10 @@ iteration  top-24 round 1        without allowance
 1          5,045                 9,633
 2          623                   3,724
 3          588                   3,372
+4          12                    1,696
+5          2                     1,094
+6          2                     806
+7          1                     799
 =========  ====================  ===================
 
 The session was still routing when this record was written, so the change

@@ -96,8 +96,8 @@ unless a row names another run. Engine figures equal engine-11's.
   overflow, laid guides inside engine 0 for two nets in round 1 and six by
   round 4, and it keeps a net's stored guide when the net is routed again.
   Without the allowance, a trial of round 1 left no guide inside an engine,
-  but its detailed routing converged far more slowly, so the flow is
-  unchanged (`runs/seventh_pass.rst`).
+  but its detailed routing converged far more slowly (799 violations
+  after seven iterations, against 1), so the flow is unchanged (`runs/seventh_pass.rst`).
 * The ECO reads the port budgets 0.28 ns optimistic, because it picks the
   budgets' reference register before reading parasitics. The fix was not
   applied in top-22, top-23 or top-24 (`runs/release_1.1.rst`).
