@@ -351,6 +351,52 @@ dict for {name net} $touched {
 }
 # The last few overflows, if any, go to the detailed router as in the flow's first routing
 global_route -end_incremental -allow_congestion
+
+# Route the changed nets again around every routed net, where the level asks for it
+# (ECO_GLOBAL_ROUTE_AROUND_WIRES = 1). The incremental route above keeps its overflow, and on
+# the top it laid guides through engine 0's obstruction, which detailed routing then shorted
+# against the engine (top-23, top-24). A global route of the nets that have no wire takes its
+# own overflow rounds, with every routed net as a blockage.
+if {[info exists ::env(ECO_GLOBAL_ROUTE_AROUND_WIRES)] && $::env(ECO_GLOBAL_ROUTE_AROUND_WIRES)} {
+  global_route -congestion_iterations 100 -allow_congestion -verbose
+}
+
+# Count the nets whose guides run more than a gcell into a macro that blocks every routing layer
+set gcell [ord::microns_to_dbu 7.2]
+set closed {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set layers {}
+  foreach obstruction [$master getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {$layer ne "NULL" && [$obstruction getDX] == [$master getWidth] && [$obstruction getDY] == [$master getHeight]} {
+      lappend layers [$layer getName]
+    }
+  }
+  if {$::env(MAX_ROUTING_LAYER) in $layers} {
+    set box [$inst getBBox]
+    lappend closed [list [expr {[$box xMin] + $gcell}] [expr {[$box yMin] + $gcell}] \
+      [expr {[$box xMax] - $gcell}] [expr {[$box yMax] - $gcell}]]
+  }
+}
+set intruders {}
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    set rect [$guide getBox]
+    foreach box $closed {
+      lassign $box left bottom right top
+      if {[$rect xMin] < $right && [$rect xMax] > $left && [$rect yMin] < $top && [$rect yMax] > $bottom} {
+        lappend intruders [$net getName]
+      }
+    }
+  }
+}
+set intruders [lsort -unique $intruders]
+puts "ECO: [llength $intruders] nets with global-route guides inside [llength $closed] closed macros\
+  [join $intruders {, }]"
 global_connect
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORTS)/eco_drc.rpt
 
