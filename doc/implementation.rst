@@ -121,12 +121,14 @@ database keeps dont-touch and a net held for good can never be sized again
 every net on a changed or moved cell and every net of the routing
 violations that the routing before it left, puts back the fill cells, and
 hands the database to the flow's own final steps under the variant ``eco``.
-Such a net is routed again along its stored global-route guide, which the
-incremental global route gave back unchanged in every trial. The
-incremental global route allows overflow, and from round 1 on it lays a few
-guides inside engine 0, so a violation whose guide enters the engine comes
-back in every round: top-24 kept four Metal5 shorts at engine 0's north-east
-corner through rounds 3 to 5 (``runs/seventh_pass.rst``).
+The incremental global route lets its last overflows through, and on the
+top it laid them through engine 0's obstruction. Detailed routing follows
+the guides, so top-23 and top-24 each kept four Metal5 shorts against the
+engine. The top's ECO therefore routes the nets without wires once more with
+a global route of their own, which takes up to 100 overflow rounds and
+treats every routed net as a blockage (``ECO_GLOBAL_ROUTE_AROUND_WIRES``).
+Each session's log gives the number of nets whose guides run more than a
+gcell into a macro that blocks every routing layer.
 Extraction runs in sessions of its own, because it rewrites the router's
 patches, which the detailed router then cannot read. The ECO takes out only
 the fill cells before it places cells, so that the decap stays.
