@@ -19,9 +19,8 @@ block launches ``tdo`` on the rising edge of ``tck``, one edge later than
 IEEE 1149.1 asks, so a device that follows in the chain samples it on the
 next rising edge as usual. Its hold check against that device needs the
 minimum delay from ``tck`` to ``tdo``, which is 0.409 ns at the fast corner
-from the ``tck`` pin, with the 20 fF port load (flat timing of top-24 on its
-sign-off parasitics, 0.991 ns at the slow corner; top-22 and top-23 read the
-same).
+from the ``tck`` pin, with the 20 fF port load (flat timing of top-25 on its
+sign-off parasitics, 0.991 ns at the slow corner).
 
 Resets
 ------
@@ -168,18 +167,14 @@ layout, corner  nominal engine views  derated views        flat
 ==============  ====================  ===================  ===========
 top-21, slow    +0.522 ns             +0.391 ns            +0.382 ns
 top-21, fast    +0.162 ns             +0.101 ns            +0.116 ns
-top-22, slow    not timed             +0.453 ns            +0.486 ns
-top-22, fast    not timed             +0.068 ns            +0.086 ns
-top-23, slow    not timed             +0.418 ns            +0.440 ns
-top-23, fast    not timed             +0.061 ns            +0.083 ns
-top-24, slow    not timed             +0.419 ns            +0.441 ns
-top-24, fast    not timed             +0.065 ns            +0.083 ns
+top-25, slow    not timed             +0.416 ns            +0.439 ns
+top-25, fast    not timed             +0.058 ns            +0.077 ns
 ==============  ====================  ===================  ===========
 
 The views' columns were timed in a session of the top with each set of
 views, sign-off's parasitics and the functional constraints, and the flat
 column is ``make flat-timing``. With derated views, hold through the views
-read 9 ps better than flat at the slow corner of top-21 and up to 33 ps worse
+read 9 ps better than flat at the slow corner of top-21 and up to 23 ps worse
 in the other cases, where the nominal views read 140 and 46 ps better
 on top-21. Keep 20 ps of hold margin at the engines' inputs when you time
 them through the views, because the values are scalars taken without input

@@ -135,6 +135,13 @@ top-24      top       ECO holds last one         +0.257    0.00       +0.065    
 signoff-6   both      clean clone of 25c9ae0:    +0.222,   0.00       +0.071,   0         0,     733,223,      ``seventh_pass.rst``
                       engine SIGNOFF PASS;       +0.257               +0.065              4      303,614
                       top-24 not signed off
+top-25      top       ECO routes changed nets    +0.142    0.00       +0.058    0         0      301,947       ``eighth_pass.rst``
+                      again around every routed
+                      net; two rounds, no guide
+                      inside an engine
+signoff-7   both      clean clone of 8da5524:    +0.222,   0.00       +0.071,   0         0,     733,223,      ``eighth_pass.rst``
+                      SIGNOFF PASS at both       +0.142               +0.058              0      301,947
+                      levels, top recorded
 ==========  ========  =========================  ========  =========  ========  ========  =====  ============  ===========================
 
 Modes ``bist`` read the same slack as ``func`` at both levels, and ``shift``

@@ -15,16 +15,16 @@ engine,timed_endpoints,36208
 engine,wire_length_um,1.84895e+06
 marlstone,bench_carriers,40
 marlstone,bench_latency_cycles,5438
-marlstone,cell_area_um2,301633
+marlstone,cell_area_um2,301947
 marlstone,core_area_um2,1.03279e+07
 marlstone,die_area_um2,1.04672e+07
-marlstone,excepted_endpoints,7074
-marlstone,exceptions,23
-marlstone,hold_slack_ns,0.086057
+marlstone,excepted_endpoints,2932
+marlstone,exceptions,21
+marlstone,hold_slack_ns,0.058413
 marlstone,max_delays_ns,73.547
 marlstone,period_ns,8.547
-marlstone,power_mw,122.07
-marlstone,setup_slack_ns,0.125108
-marlstone,synth_cells,9473
-marlstone,timed_endpoints,19278
-marlstone,wire_length_um,2.02092e+06
+marlstone,power_mw,122.229
+marlstone,setup_slack_ns,0.141664
+marlstone,synth_cells,9487
+marlstone,timed_endpoints,19249
+marlstone,wire_length_um,1.92701e+06

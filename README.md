@@ -20,57 +20,49 @@ Release 1.1 has the same RTL and the same engine layout (engine-11). Its top
 (top-21) was built again because the engine's timing views now carry the
 engine's own 5% derates in their setup and hold values.
 
-Main has moved on from release 1.1 and is **not signed off at the top**. It
-mends the TAP's BIST register, whose capture could show done with an earlier
-march's fail bits, and times `scan_enable` against `clk` in shift with its
-hold check. The engine reads SIGNOFF PASS on main (signoff-6 at 25c9ae0,
-engine-11's layout). The top was laid out again as top-24
-(`runs/seventh_pass.rst`), the first top built with the ECO that releases
-its holds after each session and routes again the nets of the violations
-that each round leaves. Top-23's slew misses are gone, and timing, clocks,
-antennas, DRC and IR drop pass. Four Metal5 shorts against engine 0 remain,
-at the same north-east corner as top-23's, and fail LVS at the engine's
-edge. The shorted net's stored global-route guide enters engine 0, and the
-ECO routes the net again along that same guide in every round. These misses
-are listed in `signoff/pending`.
-
-| main, top-24 | measured (run) |
-|---|---|
-| top-24 sign-off | 27 checks pass, among them slack (60 of 60 items, every mode and corner), electrical limits, clocks (30 of 30), antenna, DRC, IR drop and power; open: routing (4 Metal5 shorts) and LVS at engine 0's edge. Setup +0.257 ns slow, hold +0.065 ns fast, shift setup +13.193 ns, IR drop 0.786%, 122.28 mW, `clk` port skew 0.487 ns against 0.5 (signoff-6 at 25c9ae0) |
-| flat timing, top-24 | setup +0.222 ns slow (inside the engines); hold +0.221 ns slow, +0.082 ns fast; hold into the engines +0.441 ns slow, +0.083 ns fast (`make flat-timing` on top-24's sign-off parasitics, signoff-6) |
-| `scan_enable` in shift, flat, top-24 | setup +9.953 ns slow; hold +3.117 ns slow, +1.328 ns fast; into the engines +3.909 ns and +1.686 ns |
-| earliest `tdo` after `tck`, top-24 | 0.409 ns fast, 0.991 ns slow, with 20 fF, as on top-22 and top-23 |
-| top utilization, top-24 | 62.94% (own limit 62.95%); decap worst tile 7.07%; spares 1.83%; largest density step 12.39 points (Metal3); 8 chains shift and BIST passes on the netlist (own scripts, signoff-6) |
-| mutants at the top | 26 of 30 and 19 of 20 in control logic (CI at f24345f, and top-24's sign-off) |
+Main has moved on from release 1.1 and is **signed off at both levels**
+(run signoff-7, `runs/eighth_pass.rst`). It mends the TAP's BIST register,
+whose capture could show done with an earlier march's fail bits, and times
+`scan_enable` against `clk` in shift with its hold check. In a clean clone
+of main, both levels read SIGNOFF PASS: the engine at 8da5524 with
+engine-11's layout, and the top at 9e0f681, which changes only the pending
+list and a document, laid out again as top-25. The top's ECO now
+routes the nets that it changes a second time, globally, around every routed
+net, and no guide enters an engine, so the Metal5 shorts at engine 0's
+north-east corner of earlier tops are gone. The clone's build folder held
+earlier stages, which were kept where their content keys were unchanged, so
+this is not a build from an empty folder, and main has no release tag.
 
 ## Targets and results
 
-Figures come from the release build, `make signoff THREADS=8` on a clean
-checkout (flow at 96d6db4), and its `signoff run --release` at a9747e9,
-unless a row names another run. Engine figures equal engine-11's.
+Figures come from run signoff-7: the clone's build from 8da5524, its two
+sign-off runs (the top's with `--record`), `make flat-timing` and the own
+checks on the same build. Engine figures equal engine-11's.
 
 | target | specification | measured (run) |
 |---|---|---|
-| core clock at slow, 1.08 V, 125 C | 117 MHz (8.547 ns), 250 ps setup and 50 ps hold uncertainty, 5% OCV | engine: setup +0.222 ns (slow), hold +0.071 ns (fast); top: setup +0.125 ns (slow), hold +0.086 ns (fast), every mode (engine-11, top-21) |
-| scan shift | 25 MHz (40 ns) | engine setup +9.563 ns; top +16.108 ns; hold as func (engine-11, top-21) |
-| flat timing across the hierarchy | as the levels | every mode and corner met: setup +0.125 ns slow; hold +0.178 ns slow, +0.086 ns fast; hold into the engines +0.382 ns slow, +0.116 ns fast (`make flat-timing`) |
+| core clock at slow, 1.08 V, 125 C | 117 MHz (8.547 ns), 250 ps setup and 50 ps hold uncertainty, 5% OCV | engine: setup +0.222 ns (slow), hold +0.071 ns (fast); top: setup +0.142 ns (slow), hold +0.058 ns (fast), every mode |
+| scan shift | 25 MHz (40 ns) | engine setup +9.563 ns; top +13.189 ns; hold as func |
+| `scan_enable` in shift | 50% of 40 ns against `clk`, setup and hold | flat: setup +9.951 ns slow; hold +3.136 ns slow, +1.323 ns fast; into the engines +3.915 ns and +1.671 ns |
+| flat timing across the hierarchy | as the levels | every mode and corner met: setup +0.142 ns slow; hold +0.221 ns slow, +0.077 ns fast; hold into the engines +0.439 ns slow, +0.077 ns fast (`make flat-timing`) |
+| earliest `tdo` after `tck` | given to the integrator | 0.409 ns fast, 0.991 ns slow, with 20 fF (`make flat-timing`) |
 | carriers at four lanes | 40 | 40, the workload's offered rate, sustained (bench `workload`) |
 | latency, last sample to last LLR, an engine free | 7,000 cycles at most | 5,438 cycles (bench `latency`) |
 | engine occupancy per burst | 6,500 cycles at most | 5,424 cycles, the spacing on `m_axis` of a burst and the burst four later with bursts back to back and `m_axis_tready` at 1 (a probe added to a copy of bench `malformed`, seed 1, RTL of 3ff4e08; the bench does not print it); 5,418 for the engine alone with `llr_ready` at 1 (DFSE schedule) |
 | cycles per symbol per pass at four lanes | 24 at most | **missed**: 40 per pass, because two passes share the lanes in alternate 20-cycle slots; the next release redesigns the loop |
-| engine cells after synthesis | 16,000 planned | 32,903 (engine-11) |
-| top cells after synthesis, own logic | 13,000 planned | 9,473 (top-21) |
+| engine cells after synthesis | 16,000 planned | 32,903 |
+| top cells after synthesis, own logic | 13,000 planned | 9,487 |
 | outlines | top about 2:3, engines in one column | engine 1,720.32 x 865.62 um; top 2,644.80 x 3,957.66 um (0.668) |
-| utilization | engine 52% at the floorplan | engine 52.0% at the floorplan, 63.57% finished; top 62.92% (plan 61.95%, own limit 62.95%) (own script) |
+| utilization | engine 52% at the floorplan | engine 52.0% at the floorplan, 63.57% finished; top 62.93% (plan 61.95%, own limit 62.95%) (own script) |
 | static IR drop | 0.6% inside the engine, 1.0% at the top, 2% in all at 1.25 times full load | engine 0.061%; top 0.786% (five taps per rail, three north and two south) |
-| decap | 5% of cell area in every 100 um tile | engine worst tile 5.38%; top 211 tiles, worst 7.03% (own script) |
-| spares | 1% of cell area, within 150 um of every flip-flop | engine 1.55%, worst 81.3 um; top 1.79%, worst 129.8 um (own script) |
+| decap | 5% of cell area in every 100 um tile | engine worst tile 5.38%; top 208 tiles, worst 7.08% (own script) |
+| spares | 1% of cell area, within 150 um of every flip-flop | engine 1.55%, worst 81.3 um; top 1.84%, worst 121.7 um (own script) |
 | fill | PDK fill on every layer, density-clean, steps within 15 points | kit's density rules pass at both levels (top Activ 35.27% against 35%); largest step engine 11.92 points (Metal3), top 12.39 points (Metal3) (own script) |
 | DRC, LVS, antennas | clean on the merged GDS with fill | DRC 0, LVS clean and antennas clean at both levels |
-| testbench | 12 runs pass, mutants caught | 12 of 12 pass on RTL and on both netlists; mutants 26 of 30 and 18 of 20 in control logic at the top (bars 26 and 14) |
-| coverage | 90% lines and branches | engine 99.7% and 99.7%; top 99.6% and 98.8% |
-| scan, reset and BIST on the final netlists | shown by simulation | 8 chains shift at each level (engine 620 to 621, top 2,737 to 2,741 flip-flops), no control output unknown 64 cycles after reset, BIST passes on all ten memories from the register and the TAP (own script); a BIST with a stuck read bit fails on exactly that memory, on the RTL (`make bist-fault`) |
-| power at typical, workload | | 122.07 mW in all (top-21) |
+| testbench | 12 runs pass, mutants caught | 12 of 12 pass on RTL and on both netlists; mutants 26 of 30 and 19 of 20 in control logic at the top (bars 26 and 14) |
+| coverage | 90% lines and branches | engine 99.79% and 99.79%; top 99.67% and 98.81% |
+| scan, reset and BIST on the final netlists | shown by simulation | 8 chains shift at each level (engine 620 to 621, top 2,737 to 2,741 flip-flops), no control output unknown 64 cycles after reset, BIST passes on all ten memories from the register and the TAP (own script); a BIST with a stuck read bit fails on exactly that memory, and the TAP never reads done with stale fail bits, on the RTL (`make bist-fault`) |
+| power at typical, workload | | 122.2 mW in all |
 
 ## Open items
 
@@ -78,29 +70,17 @@ unless a row names another run. Engine figures equal engine-11's.
   listed in `signoff/pending` and as design review case A1.
 * The static channel profile is a known weakness of the backward passes
   (design review case S2).
-* Thin margins on top-21: `clk` port skew 0.470 ns against 0.5 ns,
-  utilization 62.92% against the own limit of 62.95%, top Activ density
-  35.27% against 35%. Top-24 reads 0.487 ns and 62.94%.
-* The top's ECO does not improve steadily: top-21 went -0.429, -0.923,
-  -1.409, -1.214, -0.155 and +0.380 ns over its five rounds, top-23
-  -1.864, -0.447, -2.225, +0.282, +0.318 and +0.318 ns, and top-24 -1.864,
-  -0.447, -2.225, -0.604, -0.259 and +0.318 ns, as detailed routing
-  detoured rerouted nets in the collector's crowded rows (48 nets routed at
-  over three times their pins' spread plus 300 um after top-23's round 2,
-  against 6 in the flow's own routing). Its clean timing finish is observed,
-  not designed (`runs/release_1.1.rst`, `runs/sixth_pass.rst`,
-  `runs/seventh_pass.rst`).
-* Top-24 is not signed off: four Metal5 shorts at engine 0's north-east
-  corner and the LVS faults that they make at the engine's edge, in
-  `signoff/pending`. The ECO's incremental global route, which allows
-  overflow, laid guides inside engine 0 for two nets in round 1 and six by
-  round 4, and it keeps a net's stored guide when the net is routed again.
-  Without the allowance, a trial of round 1 left no guide inside an engine,
-  but its detailed routing converged far more slowly (799 violations
-  after seven iterations, against 1), so the flow is unchanged (`runs/seventh_pass.rst`).
+* Thin margins on top-25: utilization 62.93% against the own limit of
+  62.95%, and top Activ density 35.27% against 35%.
+* The top's ECO reached +0.309 ns in two rounds on top-25. Earlier tops took
+  five rounds and passed through worse readings on the way, as detailed
+  routing detoured rerouted nets in the collector's crowded rows. Its clean
+  timing finish is observed, not designed (`runs/seventh_pass.rst`,
+  `runs/eighth_pass.rst`).
 * The ECO reads the port budgets 0.28 ns optimistic, because it picks the
-  budgets' reference register before reading parasitics. The fix was not
-  applied in top-22, top-23 or top-24 (`runs/release_1.1.rst`).
+  budgets' reference register before reading parasitics. The fix is not
+  applied, and top-25's port budgets pass at sign-off without it
+  (`runs/release_1.1.rst`).
 * The top's own timing views (`marlstone_*.lib`) still carry nominal setup
   and hold values. Only the engine's views are derated.
 * Five of the top's drawn mutants survive on main (six in release 1.1), each analysed in
