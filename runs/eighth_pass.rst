@@ -155,8 +155,10 @@ The own checks ran in the same clone on top-25 and engine-11:
   621 in the engine shift through, no control output is unknown 64 cycles
   after reset, and BIST passes on all ten memories, done 5,154 cycles after
   a register start and 5,159 after a TAP start.
-* ``metrics-test``, ``density-test``, ``pin-grid-test``, ``gatesim-test``
-  and ``fill-test-top`` PASS.
+* ``metrics-test``, ``density-test``, ``pin-grid-test``, ``gatesim-test``,
+  ``fill-test-top`` (31 min) and ``flat-timing-test`` (13 min, each of the
+  eight broken inputs failed for its own reason, ``scan-enable-untimed`` with
+  ``no hold paths from scan_enable``) PASS.
 * ``make views`` PASS, 15 views of each level. The lists in ``runs/views``
   name the commit as ``9e0f681-dirty``, because ``--record`` had rewritten
   ``runs/signoff.csv`` in the clone.
@@ -178,6 +180,9 @@ Hold from ``scan_enable`` through the engines' pins reads +3.915 ns slow and
 +1.671 ns fast. Through the derated engine views, in a session of the top
 with the sign-off's parasitics, hold into the engines read +0.416 ns slow and
 +0.058 ns fast.
+
+CI (``.ci/run`` on a fresh clone of b0849ca with an empty ``HOME``) passed
+in 1,335 s, ``make bist-fault`` included.
 
 Not run
 -------

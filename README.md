@@ -103,9 +103,8 @@ which runs the model's self-test, the sign-off groups `lock`, `design`,
 `bench`, `mutants` and `coverage`, the engine's flow through placement with
 its floorplan and scan check, `signoff run --early` on both levels and
 `make bist-fault`, the memory BIST with a stuck read bit and the TAP's reads
-at the end of a failing march. It took 27 min 20 s on a clean checkout of
-9efcb10 with 15 cores and an empty `HOME`, beside the own checks and a
-scratch ECO session. Other targets are listed by `make help`.
+at the end of a failing march. It took 22 min 15 s on a clean checkout of
+b0849ca with 15 cores and an empty `HOME`, beside the flat-timing test. Other targets are listed by `make help`.
 
     make signoff
 
