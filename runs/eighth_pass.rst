@@ -115,7 +115,15 @@ Sign-off
     SIGNOFF PASS marlstone: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 The top's run wrote its figures into ``runs/signoff.csv`` (``record``: 15
-figures written, not compared). Routing reads 0 violations and 0 shorts,
+figures written, not compared). At 194bd3c, which adds only documents and
+that record, ``signoff run --release -j 8`` ran on the same build, each level
+with its own ``--out``::
+
+    SIGNOFF PASS marlstone: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's release run took 37 min and compared its record (17 of 17 items),
+and the engine's took 23 min. Routing reads 0 violations and 0 shorts,
 and LVS compared 282,342 instances, 15,463 nets and 214 ports with 0 faults
 at each macro's edge. The engine's figures equal engine-11's.
 
@@ -189,6 +197,6 @@ Not run
 
 * A build from an empty build folder. The clone kept engine-11's flow
   stages and top-24's stages up to the flow's routing by their content keys.
-* ``signoff run --release`` at either level, and a release tag.
+* A release tag, since the build did not start from an empty folder.
 * The ECO's reference-register fix for the port budgets.
 * The top's own derated timing views.

@@ -26,7 +26,8 @@ whose capture could show done with an earlier march's fail bits, and times
 `scan_enable` against `clk` in shift with its hold check. In a clean clone
 of main, both levels read SIGNOFF PASS: the engine at 8da5524 with
 engine-11's layout, and the top at 9e0f681, which changes only the pending
-list and a document, laid out again as top-25. The top's ECO now
+list and a document, laid out again as top-25. Both read SIGNOFF PASS again
+from `signoff run --release` on the same build at 194bd3c. The top's ECO now
 routes the nets that it changes a second time, globally, around every routed
 net, and no guide enters an engine, so the Metal5 shorts at engine 0's
 north-east corner of earlier tops are gone. The clone's build folder held
