@@ -26,9 +26,10 @@ ENGINE_FLOORPLAN_INPUTS = $(ENGINE_ROOT)/flow/engine/pdn.tcl \
   $(addprefix $(ENGINE_ROOT)/flow/common/,scan_common.tcl scan_replace.tcl make_tracks.tcl fastroute.tcl)
 ENGINE_PLACE_INPUTS = $(addprefix $(ENGINE_ROOT)/flow/common/,scan_stitch.tcl place_repair.tcl buffer_chains.tcl \
   spares.tcl free_sites.tcl)
-ENGINE_CTS_INPUTS = $(addprefix $(ENGINE_ROOT)/flow/common/,post_cts.tcl clock_fanout.tcl)
+ENGINE_CTS_INPUTS = $(addprefix $(ENGINE_ROOT)/flow/common/,post_cts.tcl clock_fanout.tcl pin_diodes.tcl free_sites.tcl)
 ENGINE_ROUTE_INPUTS = $(addprefix $(ENGINE_ROOT)/flow/common/,route_settings.tcl decap.tcl)
 ENGINE_ECO_INPUTS = $(ENGINE_ROOT)/flow/common/eco.tcl $(ENGINE_ROOT)/constraints/engine.sdc \
+  $(addprefix $(ENGINE_ROOT)/flow/common/,pin_diodes.tcl free_sites.tcl) \
   $(ENGINE_ROOT)/flow/common/buffer_chains.tcl $(ENGINE_ROOT)/flow/common/spef_scale.tcl $(ENGINE_ROOT)/flow/engine.mk
 ENGINE_FILL_INPUTS = $(ENGINE_ROOT)/flow/common/fill.py $(ENGINE_ROOT)/flow/common/topmetal2_straps.txt
 ENGINE_ECO_RESULTS = $(ENGINE_BUILD)/results/ihp-sg13g2/engine/eco

@@ -33,9 +33,11 @@ TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_ROOT)/flow/marlstone/,macros.tcl zones.
   $(addprefix $(TOP_ROOT)/flow/common/,scan_common.tcl make_tracks.tcl fastroute.tcl topmetal2_straps.tcl topmetal2_straps.txt)
 TOP_PLACE_INPUTS = $(addprefix $(TOP_ROOT)/flow/marlstone/,scan_stitch.tcl release_zones.tcl place_repair.tcl buffer_sizing.tcl pre_resize.tcl fanout_trees.tcl) \
   $(addprefix $(TOP_ROOT)/flow/common/,place_repair.tcl buffer_chains.tcl spares.tcl free_sites.tcl decap.tcl)
-TOP_CTS_INPUTS = $(TOP_ROOT)/flow/marlstone/post_cts.tcl $(TOP_ROOT)/flow/common/post_cts.tcl $(TOP_ROOT)/flow/common/clock_fanout.tcl $(TOP_ROOT)/flow/marlstone/pre_cts.tcl $(TOP_ROOT)/flow/marlstone/clock_trunk.tcl
+TOP_CTS_INPUTS = $(TOP_ROOT)/flow/marlstone/post_cts.tcl $(TOP_ROOT)/flow/common/post_cts.tcl $(TOP_ROOT)/flow/common/clock_fanout.tcl $(TOP_ROOT)/flow/marlstone/pre_cts.tcl $(TOP_ROOT)/flow/marlstone/clock_trunk.tcl \
+  $(addprefix $(TOP_ROOT)/flow/common/,pin_diodes.tcl free_sites.tcl)
 TOP_ROUTE_INPUTS = $(addprefix $(TOP_ROOT)/flow/common/,route_settings.tcl decap.tcl) $(TOP_ROOT)/flow/marlstone/route_settings.tcl
 TOP_ECO_INPUTS = $(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROOT)/flow/common/buffer_chains.tcl $(TOP_ROOT)/flow/common/spef_scale.tcl \
+  $(addprefix $(TOP_ROOT)/flow/common/,pin_diodes.tcl free_sites.tcl) \
   $(TOP_ROOT)/constraints/marlstone.sdc $(TOP_ROOT)/flow/marlstone.mk $(TOP_ROOT)/flow/marlstone/clock_sinks.tcl
 TOP_FINAL_INPUTS = $(wildcard $(TOP_ENGINE_VIEWS)/final.gds)
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/marlstone/eco

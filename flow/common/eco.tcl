@@ -317,6 +317,11 @@ if {[info exists ::env(ECO_BUFFER_OVERLOADED)] && $::env(ECO_BUFFER_OVERLOADED)}
 detailed_placement
 check_placement -verbose
 
+# A macro pin that a new buffer has taken to a new net gets its own diode there
+source $::env(ECO_ROOT)/flow/common/pin_diodes.tcl
+::add_pin_diodes
+check_placement -verbose
+
 # Route again every net on a changed or moved instance
 set touched [dict create]
 foreach inst [$block getInsts] {

@@ -24,3 +24,8 @@ if {[::remove_buffer_chains]} {
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
+
+# Antenna diodes at the macros' pins
+source [file join [file dirname [info script]] pin_diodes.tcl]
+::add_pin_diodes
+check_placement -verbose
