@@ -105,8 +105,9 @@ signoff-marlstone:
 # The project's own checks of what the sign-off command does not measure, then the test that
 # shows each of them failing on a broken input
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
-OWN_CHECKS = metrics-engine metrics-marlstone gatesim flat-timing density-engine density-marlstone pin-grid-marlstone
-OWN_TESTS = metrics-test gatesim-test flat-timing-test density-test fill-test-top pin-grid-test
+OWN_CHECKS = metrics-engine metrics-marlstone gatesim flat-timing density-engine density-marlstone pin-grid-marlstone \
+  antenna-engine antenna-marlstone
+OWN_TESTS = metrics-test gatesim-test flat-timing-test density-test fill-test-top pin-grid-test antenna-test
 
 own-checks:
 	@mkdir -p build/logs
@@ -169,6 +170,7 @@ pin-grid-test:
 -include flow/flat.mk
 -include flow/fill.mk
 -include flow/views.mk
+-include flow/antenna.mk
 
 clean:
 	rm -rf build/*
