@@ -9,8 +9,7 @@ ANTENNA_PYTHON ?= $(PYTHON_EXE)
 # Sign-off's check_antennas sees a macro only through its LEF, and the kit's deck lets a
 # driver or diode protect a gate whichever layer joins them. This copy of the deck counts a
 # diffusion only from the metal that joins it, since each layer is etched before the next one
-# joins it. The sign-off manual's closing notes let a ratio up to 220 stand under this copy.
-ANTENNA_STAND = 220
+# joins it.
 
 .PHONY: antenna-engine antenna-marlstone antenna-test
 
@@ -27,7 +26,7 @@ define antenna_run
 	rm -f $(ANTENNA_BUILD)/$(1).lyrdb $(ANTENNA_BUILD)/$(1).txt
 	klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(2) -rd topcell=$(3) -rd report=$(ANTENNA_BUILD)/$(1).lyrdb \
 	  -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_BUILD)/$(1).log 2>&1 || { tail -20 $(ANTENNA_BUILD)/$(1).log; exit 1; }
-	python3 $(ANTENNA_ROOT)/scripts/antenna_report.py $(ANTENNA_BUILD)/$(1).lyrdb --out $(ANTENNA_BUILD)/$(1).txt --stand $(ANTENNA_STAND)
+	python3 $(ANTENNA_ROOT)/scripts/antenna_report.py $(ANTENNA_BUILD)/$(1).lyrdb --out $(ANTENNA_BUILD)/$(1).txt
 endef
 
 antenna-engine: $(ANTENNA_BUILD)/strict.drc
@@ -36,17 +35,20 @@ antenna-engine: $(ANTENNA_BUILD)/strict.drc
 antenna-marlstone: $(ANTENNA_BUILD)/strict.drc
 	$(call antenna_run,marlstone,$(ANTENNA_ROOT)/build/marlstone/out/final.gds,marlstone)
 
-# A gate on 100 um of Metal1 must pass with a diode on that Metal1 and fail without it
+# A gate on 100 um of Metal1 must pass with a diode on that Metal1, and fail without a diode
+# and with a diode that only Metal2 joins, which the kit's own deck passes
 antenna-test: $(ANTENNA_BUILD)/strict.drc
 	@mkdir -p $(ANTENNA_BUILD)
-	$(ANTENNA_PYTHON) $(ANTENNA_ROOT)/scripts/antenna_case.py $(ANTENNA_BUILD)/test-good.gds $(ANTENNA_BUILD)/test-bad.gds
+	$(ANTENNA_PYTHON) $(ANTENNA_ROOT)/scripts/antenna_case.py $(addprefix $(ANTENNA_BUILD)/test-,good.gds bad.gds late.gds)
 	$(call antenna_run,test-good,$(ANTENNA_BUILD)/test-good.gds,antenna_case)
-	@echo "antenna: the same gate without its diode, which must fail"
-	@if $(MAKE) --no-print-directory -f $(ANTENNA_ROOT)/flow/antenna.mk antenna-test-bad > $(ANTENNA_BUILD)/test-bad.out 2>&1; then \
-	  echo "antenna: the check passed a gate without a diode"; exit 1; fi
-	@grep "400.0  on Metal1" $(ANTENNA_BUILD)/test-bad.txt
-	@echo "antenna: the check caught the gate without a diode"
+	@for case in bad late; do \
+	  echo "antenna: test-$$case.gds, which must fail"; \
+	  if $(MAKE) --no-print-directory -f $(ANTENNA_ROOT)/flow/antenna.mk antenna-case CASE=test-$$case > $(ANTENNA_BUILD)/test-$$case.out 2>&1; then \
+	    echo "antenna: the check passed test-$$case.gds"; exit 1; fi; \
+	  grep "400.0  on Metal1 " $(ANTENNA_BUILD)/test-$$case.txt || exit 1; \
+	done
+	@echo "antenna: the check caught both gates"
 
-.PHONY: antenna-test-bad
-antenna-test-bad: $(ANTENNA_BUILD)/strict.drc
-	$(call antenna_run,test-bad,$(ANTENNA_BUILD)/test-bad.gds,antenna_case)
+.PHONY: antenna-case
+antenna-case: $(ANTENNA_BUILD)/strict.drc
+	$(call antenna_run,$(CASE),$(ANTENNA_BUILD)/$(CASE).gds,antenna_case)

@@ -1,4 +1,4 @@
-# Antenna test layouts: one gate on a long Metal1 wire, without and with a diode
+# Antenna test layouts: one gate on a long Metal1 wire, with and without a diode
 
 import argparse
 
@@ -8,6 +8,8 @@ ACTIV = (1, 0)
 GATPOLY = (5, 0)
 CONT = (6, 0)
 METAL1 = (8, 0)
+VIA1 = (19, 0)
+METAL2 = (10, 0)
 
 
 def write_case(output, diode):
@@ -26,23 +28,33 @@ def write_case(output, diode):
     # 100 um of Metal1, 26 um2 against 0.065 um2 of gate: a ratio of 400
     box(METAL1, 0.4, 0.67, 100.4, 0.93)
 
-    # An n+ diode of 1 um2 joined by the same Metal1
+    # An n+ diode of 1 um2, joined on Metal1 or only through Metal2
     if diode:
         box(ACTIV, 50.0, 2.0, 51.0, 3.0)
         box(CONT, 50.42, 2.42, 50.58, 2.58)
+    if diode == "metal1":
         box(METAL1, 50.3, 0.67, 50.7, 2.7)
+    elif diode == "metal2":
+        box(METAL1, 50.3, 2.3, 50.7, 2.7)
+        box(VIA1, 50.4, 2.4, 50.6, 2.6)
+        box(VIA1, 50.4, 0.7, 50.6, 0.9)
+        box(METAL2, 50.3, 0.6, 50.7, 2.7)
 
     layout.write(output)
-    print(f"antenna_case: {output} holds a gate on 100 um of Metal1 {'with' if diode else 'without'} a diode")
+    joined = {None: "without a diode", "metal1": "with a diode on that Metal1",
+              "metal2": "with a diode joined only through Metal2"}[diode]
+    print(f"antenna_case: {output} holds a gate on 100 um of Metal1 {joined}")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("good")
     parser.add_argument("bad")
+    parser.add_argument("late")
     args = parser.parse_args()
-    write_case(args.good, True)
-    write_case(args.bad, False)
+    write_case(args.good, "metal1")
+    write_case(args.bad, None)
+    write_case(args.late, "metal2")
 
 
 if __name__ == "__main__":

@@ -112,8 +112,8 @@ b0849ca with 15 cores and an empty `HOME`, beside the flat-timing test. Other ta
 builds both levels from the sources to the filled GDS (engine first, with
 its timing ECO and views), runs `signoff run` on each, and then the
 project's own checks: utilization, decap per tile, spares, density steps,
-flat timing across the hierarchy, and the gate-level scan, reset and BIST
-simulations, each followed by the test that shows it failing on a broken
+flat timing across the hierarchy, antenna ratios of the merged GDS with the
+macros' insides, and the gate-level scan, reset and BIST simulations, each followed by the test that shows it failing on a broken
 input. The sign-off command measures everything else. Its summary is
 written to `build/logs/summary.txt`. The flow runs at eight threads, the
 thread count at which its results were recorded. For release 1.1, `make
@@ -133,6 +133,18 @@ shapes on the 5 nm grid outside the kit's memories at the top. It was
 written while the sign-off command's deck failed the off-grid pin shapes
 inside the memories nested in the engines' GDS, and it stays as an own
 check now that the deck passes them (top-13 on).
+
+`make antenna-engine` and `make antenna-marlstone` (`flow/antenna.mk`,
+`scripts/antenna_report.py`) check the antenna ratios of each level's merged
+GDS with a copy of the kit's antenna deck that counts a driver or diode only
+from the metal that joins it. The sign-off command's antenna check
+(`check_antennas`) sees a macro only through its LEF, and the kit's own deck
+lets a diffusion protect a gate whichever layer joins them, so neither sees
+a gate across a macro's edge that is exposed before its driver joins. The
+report lists every gate over the limit of 200, and any such gate fails the
+check.
+`make antenna-test` shows the check passing a gate on 100 um of Metal1 with
+a diode and failing the same gate without one.
 
 ## Layout of the repository
 
