@@ -166,6 +166,19 @@ most, until ``check_antennas`` passes, because the route after a repair can
 leave a net over the ratio again. On top-22 a single pass left
 ``sample_data[21]`` at 240 against 200.
 
+``check_antennas`` sees a macro only through its LEF. It counts neither the
+wire inside a memory or engine nor the layer on which a macro's driver joins
+its pin, so a gate across a macro's edge can break the ratio in the merged
+GDS while the check passes. After the tree's hold repair,
+``flow/common/pin_diodes.tcl`` therefore puts an ``sg13g2_antennanp``
+beside every input pin of a memory or engine and beside every gate that a
+memory or engine output drives, in the nearest free sites, before global
+routing. The ECO runs it again after its hold repair, and a pin that a new
+buffer has moved to another net gets a diode of its own there. A diode on
+the pin's net within 100 um counts for it, since the nearest free sites to a
+memory's pins lie past its halo. ``make antenna-engine`` and ``make
+antenna-marlstone`` check the result on the merged GDS (see the README).
+
 The top's ECO is on (``TOP_ECO = 1`` in ``flow/marlstone.mk``). On top-12
 the detailed placement after its repair touched 2,552 nets, and their
 detailed routing did not converge (11,708 violations after three rounds,

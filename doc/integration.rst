@@ -142,7 +142,10 @@ cells' own LEF values by ``flow/common/pin_antenna.py``. The wire inside the
 level between the pin and those cells is not counted. An input that reaches
 no cell (ten of the top's, listed as unread inputs in its structure report)
 carries the comment ``# unread input: no cell behind this pin`` instead.
-Your antenna check and repair then see the gates behind the pins.
+Your antenna check and repair then see the gates behind the pins. They
+still see neither that wire nor the layer on which a driver inside joins its
+output pin, so put an antenna diode beside each input pin and beside each
+gate that an output drives, as the top does for its engines and memories.
 
 Each timing model is written in a session that holds only its own corner's
 Liberty, from the functional constraints without their ``set_driving_cell``.
