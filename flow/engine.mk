@@ -147,7 +147,8 @@ $(ENGINE_OUT)/routed.odb: $(ENGINE_KEYS)/route.key $(ENGINE_OUT)/cts.odb
 # One session of the timing ECO: phase, input database, parasitics name. It repairs slew and
 # capacitance as well, with 20% margins, since the diodes at the memories' pins lengthen their
 # nets: with setup and hold alone, seven memory pins on BIST data nets kept 0.73 ns of slew
-# against 0.60 at the slow corner, and one memory output 0.07 pF against 0.06.
+# against 0.60 at the slow corner, and one memory output 0.07 pF against 0.06. repair_design
+# left that output as it was, so an overloaded net is driven through a buffer at its driver.
 ENGINE_STDCELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 ENGINE_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 engine_eco = ECO_PHASE=$(1) ECO_INPUT=$(2) ECO_NAME=$(3) ECO_ROOT=$(ENGINE_ROOT) \
@@ -155,7 +156,7 @@ engine_eco = ECO_PHASE=$(1) ECO_INPUT=$(2) ECO_NAME=$(3) ECO_ROOT=$(ENGINE_ROOT)
   ECO_FAST_LIBS="$(ENGINE_STDCELL_LIBS)_fast_1p32V_m40C.lib $(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(ENGINE_SRAM_LIBS)/$(sram)_fast_1p32V_m55C.lib)" \
   ECO_OUTPUT=$(ENGINE_ECO_RESULTS)/6_1_fill.odb ECO_SDC=constraints/engine.sdc \
   ECO_SETUP_MARGIN=0.55 ECO_REPAIR_PARASITICS=extracted ECO_HOLD_MARGIN=0.08 ECO_REPORTS=$(ENGINE_BUILD)/reports/ihp-sg13g2/engine/eco \
-  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
+  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_BUFFER_OVERLOADED=1 \
   ECO_DONT_USE="$$($(ENGINE_ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
   openroad -no_init -threads $(ENGINE_CORES) -exit flow/common/eco.tcl

@@ -303,8 +303,10 @@ if {[info exists ::env(ECO_BUFFER_OVERLOADED)] && $::env(ECO_BUFFER_OVERLOADED)}
   set count 0
   dict for {net driver} $drivers {
     set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
-    set inst [[sta::sta_to_db_pin [get_pins $driver]] getInst]
-    lassign [$inst getLocation] x y
+    # At the driver's pin, which on a memory lies far from the instance's origin
+    set box [[sta::sta_to_db_pin [get_pins $driver]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net] -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_drive_$count -net_name eco_drive_net_$count
