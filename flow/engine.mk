@@ -145,10 +145,9 @@ $(ENGINE_OUT)/routed.odb: $(ENGINE_KEYS)/route.key $(ENGINE_OUT)/cts.odb
 	cp $(ENGINE_RESULTS)/5_route.odb $@
 
 # One session of the timing ECO: phase, input database, parasitics name. It repairs slew and
-# capacitance as well, with 20% margins, since the diodes at the memories' pins lengthen their
-# nets: with setup and hold alone, seven memory pins on BIST data nets kept 0.73 ns of slew
-# against 0.60 at the slow corner, and one memory output 0.07 pF against 0.06. repair_design
-# left that output as it was, so an overloaded net is driven through a buffer at its driver.
+# capacitance as well, with 20% margins, since the diodes at the memories' pins lengthen those
+# nets after the flow's own repair, and drives a net that stays overloaded through a buffer at
+# its driver, because repair_design leaves a memory's outputs alone.
 ENGINE_STDCELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 ENGINE_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 engine_eco = ECO_PHASE=$(1) ECO_INPUT=$(2) ECO_NAME=$(3) ECO_ROOT=$(ENGINE_ROOT) \
