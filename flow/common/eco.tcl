@@ -79,6 +79,56 @@ proc ::eco_violators {} {
 # net over the ratio again, so repair and route alternate until the checker passes, three
 # times at most: on top-22 one pass left sample_data[21] at 240 against 200, and a second
 # pass on that database cleared it.
+# repair_antennas legalizes its diodes with the flow's cell padding, and in a full row that
+# can put them 90 um from the pin, joined only on a higher layer. Each pin still over a ratio
+# gets one more diode in the nearest free sites, and its net is routed again.
+proc ::eco_pin_antenna_diodes {} {
+  set block [ord::get_db_block]
+  set report $::env(ECO_REPORTS)/eco_antennas.rpt
+  check_antennas -verbose -report_file $report
+  set file [open $report]
+  set pins {}
+  set pin ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[string match "*(VIOLATED)*" $line] && $pin ne ""} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  source $::env(ECO_ROOT)/flow/common/free_sites.tcl
+  set gaps [::free_site_gaps]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set index 0
+  while {[$block findInst eco_antenna_diode_$index] ne "NULL"} {
+    incr index
+  }
+  global_route -start_incremental
+  foreach name [lsort -unique $pins] {
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 84 "antenna pin $name of $report is not in the database"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set diode [::place_in_gap gaps eco_antenna_diode_$index $master \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] PLACED]
+    incr index
+    [$diode findITerm A] connect $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "ECO: diode [$diode getName] beside $name, net [$net getName] routed again"
+  }
+  global_connect
+  global_route -end_incremental -allow_congestion
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORTS)/eco_drc.rpt
+}
+
 proc ::eco_antennas_and_fill {} {
   set routes 0
   while {$routes < 3 && [repair_antennas]} {
@@ -87,6 +137,9 @@ proc ::eco_antennas_and_fill {} {
     if {![check_antennas]} {
       break
     }
+  }
+  if {[check_antennas]} {
+    ::eco_pin_antenna_diodes
   }
   puts "ECO: [check_antennas] nets over an antenna ratio after $routes antenna repairs"
   filler_placement $::env(FILL_CELLS)
