@@ -176,8 +176,16 @@ memory or engine output drives, in the nearest free sites, before global
 routing. The ECO runs it again after its hold repair, and a pin that a new
 buffer has moved to another net gets a diode of its own there. A diode on
 the pin's net within 100 um counts for it, since the nearest free sites to a
-memory's pins lie past its halo. ``make antenna-engine`` and ``make
-antenna-marlstone`` check the result on the merged GDS (see the README).
+memory's pins lie past its halo. The diodes leave each 100 um tile gaps for
+decap of 6.5% of its function cell area, because the decap step that
+follows global routing fills only free sites. ``make antenna-engine`` and
+``make antenna-marlstone`` check the result on the merged GDS (see the
+README).
+
+``repair_antennas`` legalizes its diodes with the flow's cell padding, and
+in a full row that can put one far from its pin. After its three passes,
+the ECO's antenna phase therefore gives each pin still over a ratio a diode
+in the nearest free sites and routes its net again.
 
 The top's ECO is on (``TOP_ECO = 1`` in ``flow/marlstone.mk``). On top-12
 the detailed placement after its repair touched 2,552 nets, and their
