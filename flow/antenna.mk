@@ -9,7 +9,9 @@ ANTENNA_PYTHON ?= $(PYTHON_EXE)
 # Sign-off's check_antennas sees a macro only through its LEF, and the kit's deck lets a
 # driver or diode protect a gate whichever layer joins them. This copy of the deck counts a
 # diffusion only from the metal that joins it, since each layer is etched before the next one
-# joins it.
+# joins it. The sign-off manual's closing notes let a ratio up to 220 stand under this copy;
+# every gate over the limit of 200 is listed, and one over 220 fails the check.
+ANTENNA_STAND = 220
 
 .PHONY: antenna-engine antenna-marlstone antenna-test
 
@@ -26,7 +28,7 @@ define antenna_run
 	rm -f $(ANTENNA_BUILD)/$(1).lyrdb $(ANTENNA_BUILD)/$(1).txt
 	klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(2) -rd topcell=$(3) -rd report=$(ANTENNA_BUILD)/$(1).lyrdb \
 	  -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_BUILD)/$(1).log 2>&1 || { tail -20 $(ANTENNA_BUILD)/$(1).log; exit 1; }
-	python3 $(ANTENNA_ROOT)/scripts/antenna_report.py $(ANTENNA_BUILD)/$(1).lyrdb --out $(ANTENNA_BUILD)/$(1).txt
+	python3 $(ANTENNA_ROOT)/scripts/antenna_report.py $(ANTENNA_BUILD)/$(1).lyrdb --out $(ANTENNA_BUILD)/$(1).txt --stand $(ANTENNA_STAND)
 endef
 
 antenna-engine: $(ANTENNA_BUILD)/strict.drc

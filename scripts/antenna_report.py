@@ -67,12 +67,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="the deck's .lyrdb")
     parser.add_argument("--out", required=True, help="text report to write")
+    parser.add_argument("--stand", type=float, required=True,
+                        help="highest cumulative metal ratio that may stand over the rule's limit")
     args = parser.parse_args()
     if not Path(args.report).is_file():
         fail(f"no report {args.report}")
     faults = read_report(args.report)
 
-    # One line per gate at its worst layer
+    # One line per gate shape at its worst layer
     gates = {}
     other = []
     for rule, cell, shape, layer, ratio, limit in faults:
@@ -83,12 +85,17 @@ def main():
         else:
             other.append((rule, cell, shape, ratio))
     lines = []
+    over = 0
     for (cell, shape), (layer, ratio, limit) in sorted(gates.items(), key=lambda entry: -entry[1][1]):
-        lines.append(f"FAIL  {ratio:8.1f}  on {layer:9} against {limit:.0f}  gate {shape} in {cell}")
+        standing = ratio <= args.stand
+        over += not standing
+        lines.append(f"{'stands' if standing else 'FAIL':6}  {ratio:8.1f}  on {layer:9} against {limit:.0f}  "
+                     f"gate {shape} in {cell}")
     for rule, cell, shape, ratio in other:
         lines.append(f"FAIL    {rule} gate {shape} in {cell}" + ("" if ratio is None else f", ratio {ratio:.1f}"))
-    verdict = "pass" if not gates and not other else "FAIL"
-    summary = f"{verdict} antenna: gates over the cumulative metal ratio {len(gates)}, faults of other rules {len(other)}"
+    verdict = "pass" if over == 0 and not other else "FAIL"
+    summary = (f"{verdict} antenna: gate shapes over the cumulative metal ratio {len(gates)}, over {args.stand:.0f} {over}, "
+               f"faults of other rules {len(other)}")
     Path(args.out).write_text("\n".join([summary] + lines) + "\n")
     print(summary)
     for line in lines[:20]:

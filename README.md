@@ -141,8 +141,9 @@ from the metal that joins it. The sign-off command's antenna check
 (`check_antennas`) sees a macro only through its LEF, and the kit's own deck
 lets a diffusion protect a gate whichever layer joins them, so neither sees
 a gate across a macro's edge that is exposed before its driver joins. The
-report lists every gate over the limit of 200, and any such gate fails the
-check.
+report lists every gate over the limit of 200, and one over 220, the ratio
+that the sign-off manual's closing notes let stand under this copy, fails
+the check.
 `make antenna-test` shows the check passing a gate on 100 um of Metal1 with
 a diode and failing the same gate without one.
 
