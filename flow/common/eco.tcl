@@ -125,6 +125,10 @@ proc ::eco_pin_antenna_diodes {} {
     puts "ECO: diode [$diode getName] beside $name, net [$net getName] routed again"
   }
   global_connect
+  # The placer reads the new diodes only when it legalizes again, and filler placement in the
+  # same session otherwise lays fill cells over them (DPL-0033)
+  detailed_placement
+  check_placement -verbose
   global_route -end_incremental -allow_congestion
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORTS)/eco_drc.rpt
 }
