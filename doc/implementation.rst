@@ -182,8 +182,8 @@ follows global routing fills only free sites. ``make antenna-engine`` and
 ``make antenna-marlstone`` check the result on the merged GDS (see the
 README).
 
-``repair_antennas`` legalizes its diodes with the flow's cell padding, and
-in a full row that can put one far from its pin. After its three passes,
+In full rows, the legalizer inside ``repair_antennas`` can put its diodes
+far from the pin. After its three passes,
 the ECO's antenna phase therefore gives each pin still over a ratio a diode
 in the nearest free sites and routes its net again.
 

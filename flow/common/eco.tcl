@@ -79,9 +79,9 @@ proc ::eco_violators {} {
 # net over the ratio again, so repair and route alternate until the checker passes, three
 # times at most: on top-22 one pass left sample_data[21] at 240 against 200, and a second
 # pass on that database cleared it.
-# repair_antennas legalizes its diodes with the flow's cell padding, and in a full row that
-# can put them 90 um from the pin, joined only on a higher layer. Each pin still over a ratio
-# gets one more diode in the nearest free sites, and its net is routed again.
+# In full rows, the legalizer inside repair_antennas can put its diodes 90 um from the pin,
+# where they join only on a higher layer. Each pin still over a ratio gets one more diode in
+# the nearest free sites, and its net is routed again.
 proc ::eco_pin_antenna_diodes {} {
   set block [ord::get_db_block]
   set report $::env(ECO_REPORTS)/eco_antennas.rpt
