@@ -20,19 +20,28 @@ Release 1.1 has the same RTL and the same engine layout (engine-11). Its top
 (top-21) was built again because the engine's timing views now carry the
 engine's own 5% derates in their setup and hold values.
 
-Main has moved on from release 1.1 and is **signed off at both levels**
-(run signoff-7, `runs/eighth_pass.rst`). It mends the TAP's BIST register,
-whose capture could show done with an earlier march's fail bits, and times
-`scan_enable` against `clk` in shift with its hold check. In a clean clone
-of main, both levels read SIGNOFF PASS: the engine at 8da5524 with
-engine-11's layout, and the top at 9e0f681, which changes only the pending
-list and a document, laid out again as top-25. Both read SIGNOFF PASS again
-from `signoff run --release` on the same build at 194bd3c. The top's ECO now
-routes the nets that it changes a second time, globally, around every routed
-net, and no guide enters an engine, so the Metal5 shorts at engine 0's
-north-east corner of earlier tops are gone. The clone's build folder held
-earlier stages, which were kept where their content keys were unchanged, so
-this is not a build from an empty folder, and main has no release tag.
+Top-25, the top that run signoff-7 signed off on main, breaks the antenna
+rule on nets that cross a macro's edge, which the sign-off command's
+antenna check does not see: on its merged GDS a stricter copy of the kit's
+deck found 12 such nets, up to 505 against 200 (`runs/ninth_pass.rst`).
+Release 1.1's top (top-21) comes from the same flow without diodes at the
+macros' pins, and that copy of the deck has not been run on it.
+
+Main has moved on from release 1.1 and is **not signed off**. It puts an
+antenna diode beside every input of a memory or engine and beside every
+gate that a memory or engine output drives, and checks each level's merged
+GDS with that stricter copy (`make antenna-engine`, `make
+antenna-marlstone`). Run signoff-8 built both levels at 4d643cb from an
+empty build folder on a new build machine. The engine (engine-12) reads
+SIGNOFF PASS and its merged GDS has no gate over the ratio, but three of
+its 100 um tiles hold less decap than 5% of their cells, because the diodes
+had taken the free sites there. The top (top-26) has no gate of the twelve
+nets over the ratio, but one hold buffer's net stays over it (283 against
+200 on Metal2), so its antenna check fails and it is not signed off. Main's
+head mends both in the flow: the diodes leave each tile room for its decap,
+and the ECO gives a pin still over a ratio a diode beside it. The engine
+built that way (engine-13) passes the own decap check, and neither it nor a
+top on it has been judged by the sign-off command.
 
 ## Targets and results
 
