@@ -142,6 +142,23 @@ top-25      top       ECO routes changed nets    +0.142    0.00       +0.058    
 signoff-7   both      clean clone of 8da5524:    +0.222,   0.00       +0.071,   0         0,     733,223,      ``eighth_pass.rst``
                       SIGNOFF PASS at both       +0.142               +0.058              0      301,947
                       levels, top recorded
+engine-12   engine    antenna diodes at the      +0.107    0.00       +0.066    0         0      736,773       ``ninth_pass.rst``
+                      memories' pins; ECO with
+                      slew repair; 3 decap
+                      tiles short
+top-26      top       antenna diodes at macro    +0.380    0.00       +0.033    0         0      309,250       ``ninth_pass.rst``
+                      pins; one net over the
+                      antenna ratio
+top-27      top       ECO again with a diode     not       not        not       not run   not    not recorded  ``ninth_pass.rst``
+                      beside the last antenna    read      read       read                run
+                      pin; stopped on DPL-0033
+engine-13   engine    diodes leave room for      +0.194    not        +0.078    not       not    not recorded  ``ninth_pass.rst``
+                      decap; ECO's reading,      read                 read      read
+                      not signed off
+signoff-8   both      empty build folder, new    +0.107,   0.00       +0.066,   0         0,     736,773,      ``ninth_pass.rst``
+                      machine: engine SIGNOFF    +0.380               +0.033              0      309,250
+                      PASS; top-26 not signed
+                      off
 ==========  ========  =========================  ========  =========  ========  ========  =====  ============  ===========================
 
 Modes ``bist`` read the same slack as ``func`` at both levels, and ``shift``

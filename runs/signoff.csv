@@ -1,18 +1,18 @@
 name,figure,value
 engine,bench_carriers,40
 engine,bench_latency_cycles,5438
-engine,cell_area_um2,733223
+engine,cell_area_um2,736773
 engine,core_area_um2,1.45007e+06
 engine,die_area_um2,1.48914e+06
 engine,excepted_endpoints,0
 engine,exceptions,5
-engine,hold_slack_ns,0.071477
+engine,hold_slack_ns,0.066362
 engine,period_ns,8.547
-engine,power_mw,25.8258
-engine,setup_slack_ns,0.222099
+engine,power_mw,25.8333
+engine,setup_slack_ns,0.107395
 engine,synth_cells,32903
 engine,timed_endpoints,36208
-engine,wire_length_um,1.84895e+06
+engine,wire_length_um,1.85273e+06
 marlstone,bench_carriers,40
 marlstone,bench_latency_cycles,5438
 marlstone,cell_area_um2,301947

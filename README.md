@@ -45,17 +45,18 @@ top on it has been judged by the sign-off command.
 
 ## Targets and results
 
-Figures come from run signoff-7: the clone's build from 8da5524, its two
-sign-off runs (the top's with `--record`), `make flat-timing` and the own
-checks on the same build. Engine figures equal engine-11's.
+Figures come from run signoff-8: the clean build at 4d643cb (engine-12 and
+top-26), the engine's sign-off with `--record`, the top's sign-off,
+`make flat-timing` and the own checks on the same build. Top-26 is not
+signed off.
 
 | target | specification | measured (run) |
 |---|---|---|
-| core clock at slow, 1.08 V, 125 C | 117 MHz (8.547 ns), 250 ps setup and 50 ps hold uncertainty, 5% OCV | engine: setup +0.222 ns (slow), hold +0.071 ns (fast); top: setup +0.142 ns (slow), hold +0.058 ns (fast), every mode |
-| scan shift | 25 MHz (40 ns) | engine setup +9.563 ns; top +13.189 ns; hold as func |
-| `scan_enable` in shift | 50% of 40 ns against `clk`, setup and hold | flat: setup +9.951 ns slow; hold +3.136 ns slow, +1.323 ns fast; into the engines +3.915 ns and +1.671 ns |
-| flat timing across the hierarchy | as the levels | every mode and corner met: setup +0.142 ns slow; hold +0.221 ns slow, +0.077 ns fast; hold into the engines +0.439 ns slow, +0.077 ns fast (`make flat-timing`) |
-| earliest `tdo` after `tck` | given to the integrator | 0.409 ns fast, 0.991 ns slow, with 20 fF (`make flat-timing`) |
+| core clock at slow, 1.08 V, 125 C | 117 MHz (8.547 ns), 250 ps setup and 50 ps hold uncertainty, 5% OCV | engine: setup +0.107 ns (slow), hold +0.066 ns (fast); top: setup +0.380 ns (slow), hold +0.033 ns (fast), every mode |
+| scan shift | 25 MHz (40 ns) | engine setup +9.481 ns; top +13.088 ns; hold as func |
+| `scan_enable` in shift | 50% of 40 ns against `clk`, setup and hold | flat: setup +9.473 ns slow; hold +3.196 ns slow, +1.352 ns fast; into the engines +4.046 ns and +1.742 ns |
+| flat timing across the hierarchy | as the levels | every mode and corner met: setup +0.107 ns slow; hold +0.185 ns slow, +0.053 ns fast; hold into the engines +0.497 ns slow, +0.053 ns fast (`make flat-timing`) |
+| earliest `tdo` after `tck` | given to the integrator | 0.412 ns fast, 0.998 ns slow, with 20 fF (`make flat-timing`) |
 | carriers at four lanes | 40 | 40, the workload's offered rate, sustained (bench `workload`) |
 | latency, last sample to last LLR, an engine free | 7,000 cycles at most | 5,438 cycles (bench `latency`) |
 | engine occupancy per burst | 6,500 cycles at most | 5,424 cycles, the spacing on `m_axis` of a burst and the burst four later with bursts back to back and `m_axis_tready` at 1 (a probe added to a copy of bench `malformed`, seed 1, RTL of 3ff4e08; the bench does not print it); 5,418 for the engine alone with `llr_ready` at 1 (DFSE schedule) |
@@ -63,16 +64,16 @@ checks on the same build. Engine figures equal engine-11's.
 | engine cells after synthesis | 16,000 planned | 32,903 |
 | top cells after synthesis, own logic | 13,000 planned | 9,487 |
 | outlines | top about 2:3, engines in one column | engine 1,720.32 x 865.62 um; top 2,644.80 x 3,957.66 um (0.668) |
-| utilization | engine 52% at the floorplan | engine 52.0% at the floorplan, 63.57% finished; top 62.93% (plan 61.95%, own limit 62.95%) (own script) |
+| utilization | engine 52% at the floorplan | engine 52.0% at the floorplan, 63.62% finished; top 62.93% (plan 61.95%, own limit 62.95%) (own script) |
 | static IR drop | 0.6% inside the engine, 1.0% at the top, 2% in all at 1.25 times full load | engine 0.061%; top 0.786% (five taps per rail, three north and two south) |
-| decap | 5% of cell area in every 100 um tile | engine worst tile 5.38%; top 208 tiles, worst 7.08% (own script) |
+| decap | 5% of cell area in every 100 um tile | **missed** in the engine: 3 of 140 tiles under 5%, worst 0.74% (engine-13, built with the diodes leaving room: worst 5.39%, not signed off); top 208 tiles, worst 7.06% (own script) |
 | spares | 1% of cell area, within 150 um of every flip-flop | engine 1.55%, worst 81.3 um; top 1.84%, worst 121.7 um (own script) |
-| fill | PDK fill on every layer, density-clean, steps within 15 points | kit's density rules pass at both levels (top Activ 35.27% against 35%); largest step engine 11.92 points (Metal3), top 12.39 points (Metal3) (own script) |
-| DRC, LVS, antennas | clean on the merged GDS with fill | DRC 0, LVS clean and antennas clean at both levels |
+| fill | PDK fill on every layer, density-clean, steps within 15 points | kit's density rules pass at both levels; largest step engine 11.03 points (Metal3), top 11.97 points (TopMetal1) (own script) |
+| DRC, LVS, antennas | clean on the merged GDS with fill | DRC 0 and LVS clean at both levels; antennas clean in the engine (sign-off and the stricter deck); **missed** at the top: `hold3985/A` 283.3 against 200 on Metal2 (`check_antennas`), 287.2 under the stricter deck, where two port nets read 204.8 and 200.4 and stand (own script) |
 | testbench | 12 runs pass, mutants caught | 12 of 12 pass on RTL and on both netlists; mutants 26 of 30 and 19 of 20 in control logic at the top (bars 26 and 14) |
 | coverage | 90% lines and branches | engine 99.79% and 99.79%; top 99.67% and 98.81% |
 | scan, reset and BIST on the final netlists | shown by simulation | 8 chains shift at each level (engine 620 to 621, top 2,737 to 2,741 flip-flops), no control output unknown 64 cycles after reset, BIST passes on all ten memories from the register and the TAP (own script); a BIST with a stuck read bit fails on exactly that memory, and the TAP never reads done with stale fail bits, on the RTL (`make bist-fault`) |
-| power at typical, workload | | 122.2 mW in all |
+| power at typical, workload | | 122.3 mW in all |
 
 ## Open items
 
@@ -80,16 +81,31 @@ checks on the same build. Engine figures equal engine-11's.
   listed in `signoff/pending` and as design review case A1.
 * The static channel profile is a known weakness of the backward passes
   (design review case S2).
-* Thin margins on top-25: utilization 62.93% against the own limit of
-  62.95%, and top Activ density 35.27% against 35%.
-* The top's ECO reached +0.309 ns in two rounds on top-25. Earlier tops took
-  five rounds and passed through worse readings on the way, as detailed
-  routing detoured rerouted nets in the collector's crowded rows. Its clean
-  timing finish is observed, not designed (`runs/seventh_pass.rst`,
-  `runs/eighth_pass.rst`).
+* Top-26 keeps one net over the antenna ratio (`hold3985/A` on
+  `sample_last[3]`, 283.3 against 200 on Metal2), listed in
+  `signoff/pending`. The ECO step that gives such a pin a diode beside it
+  cleared the net on a copy of top-26's database, but its first full ECO
+  (top-27) stopped on DPL-0033, and the change that mends that has not run
+  in a full ECO (`runs/ninth_pass.rst`).
+* Engine-12 misses the decap share in three tiles (worst 0.74%), listed in
+  `signoff/pending`. Engine-13, built with the diodes leaving room for
+  decap, reads 5.39% in its worst tile and has not been judged by the
+  sign-off command.
+* Under the stricter antenna deck two of the top's port nets stand above
+  the limit, within the 220 that the sign-off manual allows for that copy:
+  `s_axil_wdata[26]` at `hold3669/A` (204.8) and `m_axis_tready` at
+  `input1610/A` (200.4). Both have their driver outside the top.
+* The top's pin diodes lie up to 119 um from their pins, where a memory's
+  pins face rows that are already full.
+* Thin margins on top-26: utilization 62.93% against the own limit of
+  62.95%, and hold +0.033 ns at the fast corner.
+* The top's ECO ends clean in two rounds on top-25 and top-26, but earlier
+  tops took five rounds, as detailed routing detoured rerouted nets in the
+  collector's crowded rows. Its clean timing finish is observed, not
+  designed (`runs/seventh_pass.rst`, `runs/eighth_pass.rst`).
 * The ECO reads the port budgets 0.28 ns optimistic, because it picks the
   budgets' reference register before reading parasitics. The fix is not
-  applied, and top-25's port budgets pass at sign-off without it
+  applied, and top-26's port budgets pass at sign-off without it
   (`runs/release_1.1.rst`).
 * The top's own timing views (`marlstone_*.lib`) still carry nominal setup
   and hold values. Only the engine's views are derated.
@@ -113,8 +129,9 @@ which runs the model's self-test, the sign-off groups `lock`, `design`,
 `bench`, `mutants` and `coverage`, the engine's flow through placement with
 its floorplan and scan check, `signoff run --early` on both levels and
 `make bist-fault`, the memory BIST with a stuck read bit and the TAP's reads
-at the end of a failing march. It took 22 min 15 s on a clean checkout of
-b0849ca with 15 cores and an empty `HOME`, beside the flat-timing test. Other targets are listed by `make help`.
+at the end of a failing march. It took 21 min 40 s on a clean checkout of
+35696ef with 15 cores and an empty `HOME`, beside the top's sign-off and
+two layout flows. Other targets are listed by `make help`.
 
     make signoff
 
