@@ -265,5 +265,11 @@ Engine-13 is engine-12's flow at 2ae6359, with the decap room of 2d0f41b,
 built in a second clone from an empty build folder. Its ECO read setup
 +0.194 ns, hold +0.078 ns and no slew or capacitance pin, and the own
 checks read utilization 63.62%, decap worst tile 5.39% (0 of 140 under 5%)
-and spares 1.55%. It has not been judged by the sign-off command. Its top
-was still in the flow when this record was written.
+and spares 1.55%, and the stricter antenna deck finds no gate over 200 in
+its merged GDS. It has not been judged by the sign-off command. Its top,
+top-28, ran from 4dd6557's ECO scripts, but the clone's keys for both ECOs
+were written before the checkout moved there, so a later ``make`` in that
+clone runs both ECOs again. Top-28's first ECO round read setup +0.325 ns,
+hold +0.026 ns and one slew or capacitance pin, and its antenna phase left
+no net over a ratio. Its second round was running when this record was
+written.

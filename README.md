@@ -40,8 +40,9 @@ nets over the ratio, but one hold buffer's net stays over it (283 against
 200 on Metal2), so its antenna check fails and it is not signed off. Main's
 head mends both in the flow: the diodes leave each tile room for its decap,
 and the ECO gives a pin still over a ratio a diode beside it. The engine
-built that way (engine-13) passes the own decap check, and neither it nor a
-top on it has been judged by the sign-off command.
+built that way (engine-13) passes the own decap check and the stricter
+antenna deck, and neither it nor a top on it has been judged by the
+sign-off command.
 
 ## Targets and results
 
