@@ -72,7 +72,7 @@ signed off.
 | fill | PDK fill on every layer, density-clean, steps within 15 points | kit's density rules pass at both levels; largest step engine 11.03 points (Metal3), top 11.97 points (TopMetal1) (own script) |
 | DRC, LVS, antennas | clean on the merged GDS with fill | DRC 0 and LVS clean at both levels; antennas clean in the engine (sign-off and the stricter deck); **missed** at the top: `hold3985/A` 283.3 against 200 on Metal2 (`check_antennas`), 287.2 under the stricter deck, where two port nets read 204.8 and 200.4 and stand (own script) |
 | testbench | 12 runs pass, mutants caught | 12 of 12 pass on RTL and on both netlists; mutants 26 of 30 and 19 of 20 in control logic at the top (bars 26 and 14) |
-| coverage | 90% lines and branches | engine 99.79% and 99.79%; top 99.67% and 98.81% |
+| coverage | 90% lines and branches | engine 99.78% and 99.78%; top 99.67% and 98.81% |
 | scan, reset and BIST on the final netlists | shown by simulation | 8 chains shift at each level (engine 620 to 621, top 2,737 to 2,741 flip-flops), no control output unknown 64 cycles after reset, BIST passes on all ten memories from the register and the TAP (own script); a BIST with a stuck read bit fails on exactly that memory, and the TAP never reads done with stale fail bits, on the RTL (`make bist-fault`) |
 | power at typical, workload | | 122.3 mW in all |
 
