@@ -76,12 +76,12 @@ Build
 -----
 
 Run signoff-8 ran in a clean clone of main whose build folder started
-empty, on a machine whose earlier build folders were gone. Synthesis,
-floorplan and placement of both levels ran at 585ebfd (the diodes come in
-after the tree), the engine's clock tree and routing at cd88b51, its ECO at
-4d643cb after the two changes above, and the top from its synthesis at
-4d643cb. The engine's sign-off and own checks ran at 4d643cb, the top's
-at be18827, whose only change to the flow is the ECO's antenna phase that
+empty, on a machine whose earlier build folders were gone. The engine's
+synthesis, floorplan and placement ran at 4b9fb8a, whose inputs to those
+stages are unchanged since, its clock tree and routing at cd88b51, and its
+ECO at 4d643cb after the two changes above. The top ran from its synthesis
+at 4d643cb. The engine's sign-off and own checks ran at 4d643cb, the top's
+at be18827, whose only change to the flow is the ECO's antenna phase, which
 top-26 did not use.
 
 ================================================  ============  =============================================
