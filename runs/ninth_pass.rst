@@ -269,7 +269,18 @@ and spares 1.55%, and the stricter antenna deck finds no gate over 200 in
 its merged GDS. It has not been judged by the sign-off command. Its top,
 top-28, ran from 4dd6557's ECO scripts, but the clone's keys for both ECOs
 were written before the checkout moved there, so a later ``make`` in that
-clone runs both ECOs again. Top-28's first ECO round read setup +0.325 ns,
-hold +0.026 ns and one slew or capacitance pin, and its antenna phase left
-no net over a ratio. Its second round was running when this record was
-written.
+clone runs both ECOs again. Top-28's ECO took three rounds:
+
+========  ===========  =========  ====================  ====================
+ECO step  setup (ns)   hold (ns)  slew and capacitance  nets over an antenna
+                                  pins                  ratio after repair
+========  ===========  =========  ====================  ====================
+before    -0.342       -0.005     5
+round 1   +0.325       +0.026     1                     0
+round 2   +0.325       +0.026     4                     0
+round 3   +0.297       +0.026     0                     0
+========  ===========  =========  ====================  ====================
+
+No pin was left over a ratio after the repairs, so the ECO's new diode step
+did not run. Top-28 has not been judged by the sign-off command, whose LVS
+of the top also needs a passing run of engine-13.

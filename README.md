@@ -41,8 +41,9 @@ nets over the ratio, but one hold buffer's net stays over it (283 against
 head mends both in the flow: the diodes leave each tile room for its decap,
 and the ECO gives a pin still over a ratio a diode beside it. The engine
 built that way (engine-13) passes the own decap check and the stricter
-antenna deck, and neither it nor a top on it has been judged by the
-sign-off command.
+antenna deck. The top on it (top-28) ended its ECO with setup +0.297 ns,
+hold +0.026 ns and no net over an antenna ratio. Neither has been judged by
+the sign-off command.
 
 ## Targets and results
 
