@@ -282,5 +282,13 @@ round 3   +0.297       +0.026     0                     0
 ========  ===========  =========  ====================  ====================
 
 No pin was left over a ratio after the repairs, so the ECO's new diode step
-did not run. Top-28 has not been judged by the sign-off command, whose LVS
-of the top also needs a passing run of engine-13.
+did not run. ``make antenna-marlstone`` on top-28's merged GDS (20 min at 10
+threads) passed::
+
+    pass antenna: gate shapes over the cumulative metal ratio 4, over 220 0, faults of other rules 0
+
+The four shapes are two hold buffers on AXI4-Lite port nets that stand:
+``hold3489/A`` on ``s_axil_wstrb[3]`` (203.0 on Metal4) and ``hold3494/A``
+on ``s_axil_wstrb[2]`` (202.2 on Metal4). Top-28 has not been judged by the
+sign-off command, whose LVS of the top also needs a passing run of
+engine-13.

@@ -42,8 +42,9 @@ head mends both in the flow: the diodes leave each tile room for its decap,
 and the ECO gives a pin still over a ratio a diode beside it. The engine
 built that way (engine-13) passes the own decap check and the stricter
 antenna deck. The top on it (top-28) ended its ECO with setup +0.297 ns,
-hold +0.026 ns and no net over an antenna ratio. Neither has been judged by
-the sign-off command.
+hold +0.026 ns and no net over an antenna ratio, and its merged GDS passes
+the stricter deck, with two AXI4-Lite port nets standing at 203.0 and
+202.2. Neither has been judged by the sign-off command.
 
 ## Targets and results
 
