@@ -94,10 +94,11 @@ signed off.
   `signoff/pending`. Engine-13, built with the diodes leaving room for
   decap, reads 5.39% in its worst tile and has not been judged by the
   sign-off command.
-* Under the stricter antenna deck two of the top's port nets stand above
+* Under the stricter antenna deck some of the top's port nets stand above
   the limit, within the 220 that the sign-off manual allows for that copy:
-  `s_axil_wdata[26]` at `hold3669/A` (204.8) and `m_axis_tready` at
-  `input1610/A` (200.4). Both have their driver outside the top.
+  on top-26 `s_axil_wdata[26]` at `hold3669/A` (204.8) and `m_axis_tready`
+  at `input1610/A` (200.4), on top-28 `s_axil_wstrb[3]` (203.0) and
+  `s_axil_wstrb[2]` (202.2). Their drivers lie outside the top.
 * The top's pin diodes lie up to 119 um from their pins, where a memory's
   pins face rows that are already full.
 * Thin margins on top-26: utilization 62.93% against the own limit of
