@@ -18,9 +18,9 @@ so the master must tolerate a stopped clock while ``rst_n`` is low.
 block launches ``tdo`` on the rising edge of ``tck``, one edge later than
 IEEE 1149.1 asks, so a device that follows in the chain samples it on the
 next rising edge as usual. Its hold check against that device needs the
-minimum delay from ``tck`` to ``tdo``, which is 0.409 ns at the fast corner
-from the ``tck`` pin, with the 20 fF port load (flat timing of top-25 on its
-sign-off parasitics, 0.991 ns at the slow corner).
+minimum delay from ``tck`` to ``tdo``, which is 0.420 ns at the fast corner
+from the ``tck`` pin, with the 20 fF port load (flat timing of top-28 on its
+sign-off parasitics, 1.027 ns at the slow corner).
 
 Resets
 ------
@@ -172,6 +172,8 @@ top-21, slow    +0.522 ns             +0.391 ns            +0.382 ns
 top-21, fast    +0.162 ns             +0.101 ns            +0.116 ns
 top-25, slow    not timed             +0.416 ns            +0.439 ns
 top-25, fast    not timed             +0.058 ns            +0.077 ns
+top-28, slow    not timed             not timed            +0.340 ns
+top-28, fast    not timed             not timed            +0.068 ns
 ==============  ====================  ===================  ===========
 
 The views' columns were timed in a session of the top with each set of

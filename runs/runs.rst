@@ -159,6 +159,13 @@ signoff-8   both      empty build folder, new    +0.107,   0.00       +0.066,   
                       machine: engine SIGNOFF    +0.380               +0.033              0      309,250
                       PASS; top-26 not signed
                       off
+top-28      top       on engine-13; ECO in       +0.297    0.00       +0.047    0         0      308,958       ``tenth_pass.rst``
+                      three rounds, no net over
+                      an antenna ratio
+signoff-9   both      clean clone of 32756ea,    +0.194,   0.00       +0.078,   0         0,     736,831,      ``tenth_pass.rst``
+                      stages kept by key:        +0.297               +0.047              0      308,958
+                      SIGNOFF PASS at both
+                      levels, both recorded
 ==========  ========  =========================  ========  =========  ========  ========  =====  ============  ===========================
 
 Modes ``bist`` read the same slack as ``func`` at both levels, and ``shift``

@@ -20,46 +20,32 @@ Release 1.1 has the same RTL and the same engine layout (engine-11). Its top
 (top-21) was built again because the engine's timing views now carry the
 engine's own 5% derates in their setup and hold values.
 
-Top-25, the top that run signoff-7 signed off on main, breaks the antenna
-rule on nets that cross a macro's edge, which the sign-off command's
-antenna check does not see: on its merged GDS a stricter copy of the kit's
-deck found 12 such nets, up to 505 against 200 (`runs/ninth_pass.rst`).
-Release 1.1's top (top-21) comes from the same flow without diodes at the
-macros' pins, and that copy of the deck has not been run on it.
-
-Main has moved on from release 1.1 and is **not signed off**. It puts an
-antenna diode beside every input of a memory or engine and beside every
-gate that a memory or engine output drives, and checks each level's merged
-GDS with that stricter copy (`make antenna-engine`, `make
-antenna-marlstone`). Run signoff-8 built both levels at 4d643cb from an
-empty build folder on a new build machine. The engine (engine-12) reads
-SIGNOFF PASS and its merged GDS has no gate over the ratio, but three of
-its 100 um tiles hold less decap than 5% of their cells, because the diodes
-had taken the free sites there. The top (top-26) has no gate of the twelve
-nets over the ratio, but one hold buffer's net stays over it (283 against
-200 on Metal2), so its antenna check fails and it is not signed off. Main's
-head mends both in the flow: the diodes leave each tile room for its decap,
-and the ECO gives a pin still over a ratio a diode beside it. The engine
-built that way (engine-13) passes the own decap check and the stricter
-antenna deck. The top on it (top-28) ended its ECO with setup +0.297 ns,
-hold +0.026 ns and no net over an antenna ratio, and its merged GDS passes
-the stricter deck, with two AXI4-Lite port nets standing at 203.0 and
-202.2. Neither has been judged by the sign-off command.
+Main puts an antenna diode beside every input of a memory or engine and
+beside every gate that a memory or engine output drives, and checks each
+level's merged GDS with a stricter copy of the kit's antenna deck (`make
+antenna-engine`, `make antenna-marlstone`), which counts a driver or diode
+only from the metal that joins it. Run signoff-9, a clean clone of main at
+32756ea whose build folder kept the earlier stages of engine-13 and top-28
+(both ECOs ran again and gave back the same databases), reads SIGNOFF PASS
+at both levels, and every own check passes (`runs/tenth_pass.rst`). Top-25, the top of run signoff-7, broke that
+deck on 12 nets that cross a macro's edge, up to 505 against 200, which the
+sign-off command's antenna check does not see (`runs/ninth_pass.rst`).
+Release 1.1's top (top-21) comes from the same flow without the diodes, and
+the stricter deck has not been run on it.
 
 ## Targets and results
 
-Figures come from run signoff-8: the clean build at 4d643cb (engine-12 and
-top-26), the engine's sign-off with `--record`, the top's sign-off,
-`make flat-timing` and the own checks on the same build. Top-26 is not
-signed off.
+Figures come from run signoff-9 at 32756ea (engine-13 and top-28): the
+engine's sign-off with `--record`, the top's sign-off that compared its
+record, `make flat-timing` and the own checks on the same build.
 
 | target | specification | measured (run) |
 |---|---|---|
-| core clock at slow, 1.08 V, 125 C | 117 MHz (8.547 ns), 250 ps setup and 50 ps hold uncertainty, 5% OCV | engine: setup +0.107 ns (slow), hold +0.066 ns (fast); top: setup +0.380 ns (slow), hold +0.033 ns (fast), every mode |
-| scan shift | 25 MHz (40 ns) | engine setup +9.481 ns; top +13.088 ns; hold as func |
-| `scan_enable` in shift | 50% of 40 ns against `clk`, setup and hold | flat: setup +9.473 ns slow; hold +3.196 ns slow, +1.352 ns fast; into the engines +4.046 ns and +1.742 ns |
-| flat timing across the hierarchy | as the levels | every mode and corner met: setup +0.107 ns slow; hold +0.185 ns slow, +0.053 ns fast; hold into the engines +0.497 ns slow, +0.053 ns fast (`make flat-timing`) |
-| earliest `tdo` after `tck` | given to the integrator | 0.412 ns fast, 0.998 ns slow, with 20 fF (`make flat-timing`) |
+| core clock at slow, 1.08 V, 125 C | 117 MHz (8.547 ns), 250 ps setup and 50 ps hold uncertainty, 5% OCV | engine: setup +0.194 ns (slow), hold +0.078 ns (fast); top: setup +0.297 ns (slow), hold +0.047 ns (fast), every mode |
+| scan shift | 25 MHz (40 ns) | engine setup +9.535 ns; top +13.151 ns; hold as func |
+| `scan_enable` in shift | 50% of 40 ns against `clk`, setup and hold | flat: setup +9.660 ns slow; hold +3.050 ns slow, +1.301 ns fast; into the engines +4.128 ns and +1.830 ns |
+| flat timing across the hierarchy | as the levels | every mode and corner met: setup +0.194 ns slow; hold +0.258 ns slow, +0.068 ns fast; hold into the engines +0.340 ns slow, +0.068 ns fast (`make flat-timing`) |
+| earliest `tdo` after `tck` | given to the integrator | 0.420 ns fast, 1.027 ns slow, with 20 fF (`make flat-timing`) |
 | carriers at four lanes | 40 | 40, the workload's offered rate, sustained (bench `workload`) |
 | latency, last sample to last LLR, an engine free | 7,000 cycles at most | 5,438 cycles (bench `latency`) |
 | engine occupancy per burst | 6,500 cycles at most | 5,424 cycles, the spacing on `m_axis` of a burst and the burst four later with bursts back to back and `m_axis_tready` at 1 (a probe added to a copy of bench `malformed`, seed 1, RTL of 3ff4e08; the bench does not print it); 5,418 for the engine alone with `llr_ready` at 1 (DFSE schedule) |
@@ -69,14 +55,14 @@ signed off.
 | outlines | top about 2:3, engines in one column | engine 1,720.32 x 865.62 um; top 2,644.80 x 3,957.66 um (0.668) |
 | utilization | engine 52% at the floorplan | engine 52.0% at the floorplan, 63.62% finished; top 62.93% (plan 61.95%, own limit 62.95%) (own script) |
 | static IR drop | 0.6% inside the engine, 1.0% at the top, 2% in all at 1.25 times full load | engine 0.061%; top 0.786% (five taps per rail, three north and two south) |
-| decap | 5% of cell area in every 100 um tile | **missed** in the engine: 3 of 140 tiles under 5%, worst 0.74% (engine-13, built with the diodes leaving room: worst 5.39%, not signed off); top 208 tiles, worst 7.06% (own script) |
-| spares | 1% of cell area, within 150 um of every flip-flop | engine 1.55%, worst 81.3 um; top 1.84%, worst 121.7 um (own script) |
-| fill | PDK fill on every layer, density-clean, steps within 15 points | kit's density rules pass at both levels; largest step engine 11.03 points (Metal3), top 11.97 points (TopMetal1) (own script) |
-| DRC, LVS, antennas | clean on the merged GDS with fill | DRC 0 and LVS clean at both levels; antennas clean in the engine (sign-off and the stricter deck); **missed** at the top: `hold3985/A` 283.3 against 200 on Metal2 (`check_antennas`), 287.2 under the stricter deck, where two port nets read 204.8 and 200.4 and stand (own script) |
+| decap | 5% of cell area in every 100 um tile | engine 140 tiles, worst 5.39%; top 204 tiles, worst 7.07% (own script) |
+| spares | 1% of cell area, within 150 um of every flip-flop | engine 1.55%, worst 81.3 um; top 1.89%, worst 121.7 um (own script) |
+| fill | PDK fill on every layer, density-clean, steps within 15 points | kit's density rules pass at both levels; largest step engine 10.28 points (Metal4), top 11.12 points (Metal4) (own script) |
+| DRC, LVS, antennas | clean on the merged GDS with fill | DRC 0 and LVS clean at both levels; antennas clean at both levels (`check_antennas`); the stricter deck finds no gate over 200 in the engine, and at the top two AXI4-Lite port nets stand at 203.0 and 202.2, under the 220 allowed (own script) |
 | testbench | 12 runs pass, mutants caught | 12 of 12 pass on RTL and on both netlists; mutants 26 of 30 and 19 of 20 in control logic at the top (bars 26 and 14) |
 | coverage | 90% lines and branches | engine 99.78% and 99.78%; top 99.67% and 98.81% |
 | scan, reset and BIST on the final netlists | shown by simulation | 8 chains shift at each level (engine 620 to 621, top 2,737 to 2,741 flip-flops), no control output unknown 64 cycles after reset, BIST passes on all ten memories from the register and the TAP (own script); a BIST with a stuck read bit fails on exactly that memory, and the TAP never reads done with stale fail bits, on the RTL (`make bist-fault`) |
-| power at typical, workload | | 122.3 mW in all |
+| power at typical, workload | | 122.4 mW in all |
 
 ## Open items
 
@@ -84,32 +70,23 @@ signed off.
   listed in `signoff/pending` and as design review case A1.
 * The static channel profile is a known weakness of the backward passes
   (design review case S2).
-* Top-26 keeps one net over the antenna ratio (`hold3985/A` on
-  `sample_last[3]`, 283.3 against 200 on Metal2), listed in
-  `signoff/pending`. The ECO step that gives such a pin a diode beside it
-  cleared the net on a copy of top-26's database, but its first full ECO
-  (top-27) stopped on DPL-0033, and the change that mends that has not run
-  in a full ECO (`runs/ninth_pass.rst`).
-* Engine-12 misses the decap share in three tiles (worst 0.74%), listed in
-  `signoff/pending`. Engine-13, built with the diodes leaving room for
-  decap, reads 5.39% in its worst tile and has not been judged by the
-  sign-off command.
-* Under the stricter antenna deck some of the top's port nets stand above
+* Under the stricter antenna deck two of top-28's port nets stand above
   the limit, within the 220 that the sign-off manual allows for that copy:
-  on top-26 `s_axil_wdata[26]` at `hold3669/A` (204.8) and `m_axis_tready`
-  at `input1610/A` (200.4), on top-28 `s_axil_wstrb[3]` (203.0) and
-  `s_axil_wstrb[2]` (202.2). Their drivers lie outside the top.
-* The top's pin diodes lie up to 119 um from their pins, where a memory's
-  pins face rows that are already full.
-* Thin margins on top-26: utilization 62.93% against the own limit of
-  62.95%, and hold +0.033 ns at the fast corner.
-* The top's ECO ends clean in two rounds on top-25 and top-26, but earlier
-  tops took five rounds, as detailed routing detoured rerouted nets in the
+  `s_axil_wstrb[3]` at `hold3489/A` (203.0) and `s_axil_wstrb[2]` at
+  `hold3494/A` (202.2). Their drivers lie outside the top.
+* Some of the top's pin diodes lie far from their pins, where a memory's
+  pins face rows that are already full: on top-28 up to 127.0 um after the
+  clock tree and 163.8 um in the ECO's rounds. The stricter deck passes
+  top-28 with them.
+* Thin margins on top-28: utilization 62.93% against the own limit of
+  62.95%, and hold +0.047 ns at the fast corner.
+* The top's ECO ends clean in two or three rounds from top-25 on, but
+  earlier tops took five rounds, as detailed routing detoured rerouted nets in the
   collector's crowded rows. Its clean timing finish is observed, not
   designed (`runs/seventh_pass.rst`, `runs/eighth_pass.rst`).
 * The ECO reads the port budgets 0.28 ns optimistic, because it picks the
   budgets' reference register before reading parasitics. The fix is not
-  applied, and top-26's port budgets pass at sign-off without it
+  applied, and top-28's port budgets pass at sign-off without it
   (`runs/release_1.1.rst`).
 * The top's own timing views (`marlstone_*.lib`) still carry nominal setup
   and hold values. Only the engine's views are derated.
