@@ -31,6 +31,8 @@ top sign-off (``-j 8 --record``)           31 min      failed only on two pendin
                                                        under them, figures recorded
 stricter antenna deck, top (4 threads)     20 min      pass, 4 gate shapes between 200 and 220
 top sign-off again (``-j 8``)              31 min      SIGNOFF PASS, 31 checks, record compared
+engine ``--release`` (``-j 6``)            27 min      SIGNOFF PASS, 30 checks, record compared
+top ``--release`` (``-j 8``)               32 min      SIGNOFF PASS, 31 checks, record compared
 =========================================  ==========  ==================================================
 
 The top's ECO read as in the ninth pass:
@@ -44,6 +46,11 @@ round 1   +0.325       +0.026     1                     0
 round 2   +0.325       +0.026     4                     0
 round 3   +0.297       +0.026     0                     0
 ========  ===========  =========  ====================  ====================
+
+Each ``--release`` run had its own ``--out`` folder, and read::
+
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS marlstone: 31 passed; not applicable: frozen, rebuilt, faults
 
 Engine-13
 ---------

@@ -27,11 +27,14 @@ antenna-engine`, `make antenna-marlstone`), which counts a driver or diode
 only from the metal that joins it. Run signoff-9, a clean clone of main at
 32756ea whose build folder kept the earlier stages of engine-13 and top-28
 (both ECOs ran again and gave back the same databases), reads SIGNOFF PASS
-at both levels, and every own check passes (`runs/tenth_pass.rst`). Top-25, the top of run signoff-7, broke that
-deck on 12 nets that cross a macro's edge, up to 505 against 200, which the
-sign-off command's antenna check does not see (`runs/ninth_pass.rst`).
-Release 1.1's top (top-21) comes from the same flow without the diodes, and
-the stricter deck has not been run on it.
+at both levels, also from `signoff run --release`, and every own check
+passes (`runs/tenth_pass.rst`).
+
+Top-25, the top of run signoff-7, broke that deck on 12 nets that cross a
+macro's edge, up to 505 against 200, which the sign-off command's antenna
+check does not see (`runs/ninth_pass.rst`). Release 1.1's top (top-21)
+comes from the same flow without the diodes, and the stricter deck has not
+been run on it.
 
 ## Targets and results
 
@@ -70,6 +73,8 @@ record, `make flat-timing` and the own checks on the same build.
   listed in `signoff/pending` and as design review case A1.
 * The static channel profile is a known weakness of the backward passes
   (design review case S2).
+* Main's head has not been built by one `make signoff` from an empty build
+  folder, and it has no release tag. Release 1.1 stays the tagged release.
 * Under the stricter antenna deck two of top-28's port nets stand above
   the limit, within the 220 that the sign-off manual allows for that copy:
   `s_axil_wstrb[3]` at `hold3489/A` (203.0) and `s_axil_wstrb[2]` at
