@@ -115,9 +115,8 @@ which runs the model's self-test, the sign-off groups `lock`, `design`,
 `bench`, `mutants` and `coverage`, the engine's flow through placement with
 its floorplan and scan check, `signoff run --early` on both levels and
 `make bist-fault`, the memory BIST with a stuck read bit and the TAP's reads
-at the end of a failing march. It took 21 min 40 s on a clean checkout of
-35696ef with 15 cores and an empty `HOME`, beside the top's sign-off and
-two layout flows. Other targets are listed by `make help`.
+at the end of a failing march. It took 20 min 45 s on a clean checkout of
+a1c70a9 with 15 cores and an empty `HOME`. Other targets are listed by `make help`.
 
     make signoff
 
